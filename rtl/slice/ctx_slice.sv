@@ -68,6 +68,7 @@ module ctx_slice #(
   logic [LIVE_QUEUE_DEPTH-1:0][8:0] queue_func;
 
   logic                        retry_any;
+  logic                        retry_issue;
   logic                        retry_write;
   logic [7:0]                  retry_row;
   logic [17:0]                 retry_tag;
@@ -180,7 +181,7 @@ module ctx_slice #(
     .s1_data(s1_data),
     .s1_target(s1_target),
     .enqueue(route_live & ~bypass),
-    .issue_enable(~retry_any),
+    .issue_enable(~retry_issue),
     .bank_free(bank_free),
     .join_valid(join_valid),
     .join_func(join_func),
@@ -214,6 +215,7 @@ module ctx_slice #(
     .insert_owner(s1_owner),
     .member_next(member_next),
     .bank_free(bank_free),
+    .issue_enable(retry_issue),
     .join_valid(join_valid),
     .join_func(join_func),
     .pick_any(retry_any),
@@ -260,6 +262,7 @@ module ctx_slice #(
     .read_valid(read_valid),
     .read_tag(read_tag),
     .read_bank(read_bank),
+    .retry_issue(retry_issue),
     .crd_live(crd_live),
     .crd_retry(crd_retry)
   );

@@ -29,6 +29,7 @@ module slice_issue (
   output logic         read_valid,
   output logic [17:0]  read_tag,
   output logic [5:0]   read_bank,
+  output logic         retry_issue,
   output logic [1:0]   crd_live,
   output logic [1:0]   crd_retry
 );
@@ -43,28 +44,43 @@ module slice_issue (
   logic         queue_issue;
   logic         live_issue;
   logic [5:0]   s1_bank;
+  logic         retry_first;
+  logic         retry_leg;
 
   assign s1_bank = s1_target[5:0];
 
-  // priority: released retry entry, then live queue, then S1 bypass
+  // priority: stored entries, then S1 bypass
+  // Released retry entries and live queue entries take turns when both can issue, because
+  // a stream to one function that keeps the retry buffer busy would otherwise starve the queue.
   assign stored_any = retry_any | queue_any;
+  assign retry_leg = retry_any & (retry_first | ~queue_any);
   assign bypass = route_live & ~stored_any & |(s1_target & bank_free);
   assign issue_valid = stored_any | bypass;
-  assign queue_issue = queue_any & ~retry_any;
+  assign queue_issue = queue_any & ~retry_leg;
   assign live_issue = queue_issue | bypass;
+  assign retry_issue = retry_leg;
+
+  // turn register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      retry_first <= 1'b1;
+    end else if (retry_any & queue_any) begin
+      retry_first <= ~retry_leg;
+    end
+  end
 
   // payload select as one AND-OR, since each buffer returns zero without a pick
   // the S1 leg is chosen from registered state, so the hazard check only gates validity
-  assign queue_leg = ~retry_any;
+  assign queue_leg = ~retry_leg;
   assign s1_leg = ~stored_any;
 
-  assign live_write = retry_write | (queue_write & queue_leg) | (s1_write & s1_leg);
-  assign live_row = retry_row | (queue_row & {8{queue_leg}}) | (s1_row & {8{s1_leg}});
-  assign issue_tag = retry_tag | (queue_tag & {18{queue_leg}}) | (s1_tag & {18{s1_leg}});
-  assign issue_data = retry_data | (queue_data & {128{queue_leg}}) | (s1_data & {128{s1_leg}});
-  assign issue_bank = retry_bank | (queue_bank & {6{queue_leg}}) | (s1_bank & {6{s1_leg}});
+  assign live_write = (retry_write & retry_leg) | (queue_write & queue_leg) | (s1_write & s1_leg);
+  assign live_row = (retry_row & {8{retry_leg}}) | (queue_row & {8{queue_leg}}) | (s1_row & {8{s1_leg}});
+  assign issue_tag = (retry_tag & {18{retry_leg}}) | (queue_tag & {18{queue_leg}}) | (s1_tag & {18{s1_leg}});
+  assign issue_data = (retry_data & {128{retry_leg}}) | (queue_data & {128{queue_leg}}) | (s1_data & {128{s1_leg}});
+  assign issue_bank = (retry_bank & {6{retry_leg}}) | (queue_bank & {6{queue_leg}}) | (s1_bank & {6{s1_leg}});
 
-  assign live_use = retry_bank | (queue_bank & {6{queue_leg}}) | (s1_bank & {6{bypass}});
+  assign live_use = (retry_bank & {6{retry_leg}}) | (queue_bank & {6{queue_leg}}) | (s1_bank & {6{bypass}});
 
   // shared issue registers
   always_ff @(posedge clk) begin
@@ -88,7 +104,7 @@ module slice_issue (
       crd_retry <= '0;
     end else begin
       crd_live <= {route_retry & live_issue, route_retry ^ live_issue};
-      crd_retry <= {route_live & retry_any, route_live ^ retry_any};
+      crd_retry <= {route_live & retry_leg, route_live ^ retry_leg};
     end
   end
 

@@ -16,6 +16,7 @@ module slice_retry_buffer #(
   input  logic [SCRUB_ENTRIES-1:0] insert_owner,
   input  logic [SCRUB_ENTRIES-1:0] member_next,
   input  logic [6:0]               bank_free,
+  input  logic                     issue_enable,
   input  logic                     join_valid,
   input  logic [8:0]               join_func,
   output logic                     pick_any,
@@ -126,7 +127,7 @@ module slice_retry_buffer #(
   end
 
   // occupancy, release and join wait
-  assign valid_next = (valid & ~pick) | inserted;
+  assign valid_next = (valid & ~(pick & {DEPTH{issue_enable}})) | inserted;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

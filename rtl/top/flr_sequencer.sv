@@ -92,6 +92,8 @@ module flr_sequencer (
   logic [7:0]       probe_pick;
   logic [7:0]       update_hit;
 
+  logic [7:0]       scrub_open;
+  logic [7:0]       scrub_twin [8];
   logic [7:0]       scrub_want;
   logic [7:0]       scrub_grant;
   logic [3:0]       scrub_valid_q;
@@ -145,11 +147,12 @@ module flr_sequencer (
   );
 
   // merge or allocate
-  // A request merges only into a slot that has not yet seen its scrub done.
-  // After that it takes a slot of its own and gets its own done.
+  // A request merges only into a slot that has not yet sent its scrub request, so every
+  // accepted request is followed by a full pass. Later ones take a slot of their own.
   for (genvar k = 0; k < 8; k++) begin : g_match
     assign free[k] = (phase_q[k] == IDLE);
-    assign open_match[k] = ~free[k] & (phase_q[k] != DONE) & (func_q[k] == head_func);
+    assign scrub_open[k] = (phase_q[k] == SCRUB) & scrub_sent_q[k];
+    assign open_match[k] = ~free[k] & (phase_q[k] != DONE) & ~scrub_open[k] & (func_q[k] == head_func);
     assign open_full[k] = open_match[k] & (merge_q[k] == 2'd3);
   end
 
@@ -244,7 +247,12 @@ module flr_sequencer (
 
   // scrub requests, one per slice and cycle
   for (genvar k = 0; k < 8; k++) begin : g_scrub
-    assign scrub_want[k] = (phase_q[k] == SCRUB) & ~scrub_sent_q[k];
+    // a second slot of one function waits until the first one's pass has been reported
+    for (genvar j = 0; j < 8; j++) begin : g_twin
+      assign scrub_twin[k][j] = (j != k) & scrub_open[j] & (func_q[j] == func_q[k]);
+    end
+
+    assign scrub_want[k] = (phase_q[k] == SCRUB) & ~scrub_sent_q[k] & ~|scrub_twin[k];
     assign scrub_hit[k] = (phase_q[k] == SCRUB) & scrub_sent_q[k] & scrub_done_valid_q[func_q[k][1:0]]
                           & (scrub_done_func_q[func_q[k][1:0]] == func_q[k][10:2]);
   end

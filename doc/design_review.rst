@@ -1,0 +1,151 @@
+============================
+Pluvialis-FLR Design Review
+============================
+
+The plan was reviewed before design work by readers who had only the statement of work and the plan, and
+who reported only faults that they could show with a failing case. The plan was changed as stated below.
+Test names refer to the runs of the top-level testbench (``make sim`` and ``make sim-depth``) and of the
+protocol models (``make model``).
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 30 8 24 18
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - hazard check blind to a join or pass end in its own cycle
+     - A read of A sits in S1 at the edge where A's pass ends. Compared with the old set, it is stored held
+       after the release, is never released and loses a credit. In the join cycle a write is stored live and
+       lands after the walk zeroed the row.
+     - critical
+     - S1 compares with the scrub set as it will stand after the edge. A request for a function with retry
+       entries follows them. A held entry records its owner and is released when the owner leaves.
+     - test ``hazard``, the slice's assertion that no held entry belongs to a function outside the set,
+       model run ``slice_current_set``
+   * - R2
+     - held accesses take live credits and stop the north port
+     - At depth 4, four accesses to a function in reset fill the live queue. The next request to that slice
+       waits at the north port and all four slices stop for up to about 512 cycles.
+     - critical
+     - Held accesses go to a retry buffer with its own credit pool. A request needs a live and a retry
+       credit and S1 returns the unused one. A joining function waits until the live queue holds none of
+       its entries.
+     - test ``retry``, model runs ``slice_one_bank`` and ``slice_no_join_wait``
+   * - R3
+     - read waiting for a response slot overtaken by a younger write
+     - With ``ctx_rsp_ready`` low and no free slot, a queued read R of a row is passed by a younger write W to
+       the same row, and R returns W's data.
+     - critical
+     - The top reserves the response slot when it forwards a read, so a queued read never waits for one.
+     - test ``backpressure`` against the reference model, slot conservation in ``slice_one_bank``
+   * - R4
+     - registered ready inputs break the output channels
+     - With ``ctx_rsp_ready`` seen only through a register, the held response is sent twice or lost, or valid
+       must fall every other cycle. ``qsc_req`` and ``flr_done`` have the same fault.
+     - major
+     - The ready pin of each output channel goes to the load enable of its output register, with a
+       two-entry skid behind it.
+     - protocol checks on every output channel in test ``backpressure``, port budgets at sign-off
+   * - R5
+     - credit loop longer than a queue of 4
+     - With all traffic to one slice, a credit returns 5 to 7 cycles after it is spent, so four credits give
+       0.57 to 0.8 accesses per cycle. The response slot loop is about 7 cycles as well.
+     - major
+     - Each pool covers its own loop, derived in the specification: live 4 with no skid, retry 8, response
+       slots 11.
+     - test ``one_slice`` at depths 4 and 12, throughput figure of test ``workload``
+   * - R6
+     - six slice SRAMs do not fit along the far edge
+     - Three facing pairs need 210 um of a 115 um edge, and three deep they leave about 7 um for the logic.
+     - major
+     - The queue context and MSI-X pairs stand side by side against the far edge, and the translation
+       macros are stacked in one column nearer the ports.
+     - slice floorplan and placement, CI floorplan check
+   * - R7
+     - core reset alone zeroes counters of tags still in flight
+     - Two late completions of F after a core reset bring a new tag's count to zero, a later FLR drains
+       early and the new tag's completion is delivered after the reset.
+     - major
+     - ``rst_n`` is the host interface reset, shared with the PCIe FLR logic, the queue managers and the DMA
+       engine, and the interface states it.
+     - test ``resets``, whose environment models drop their state on ``rst_n``
+   * - R8
+     - FLR merged after its pass ended gets no scrub
+     - A's pass ends and a held write lands. A second FLR for A is merged while the done waits, so the row
+       keeps the write and one done answers two requests.
+     - major
+     - A request is merged only until its slot sends its scrub request, so a whole pass follows every
+       accepted request. Later requests take a slot of their own, whose scrub request waits for the first
+       slot's done, and every accepted request gets a done.
+     - test ``flr_repeat``, model run ``flr_late_merge``
+   * - R9
+     - utilization set on the netlist before scan
+     - Scan flops and taps add about 8% to the area, so a slice sized at 53% is placed at about 57%.
+     - minor
+     - The slice outline is set from the scan-inserted netlist with taps.
+     - CI floorplan check on the placed slice
+   * - R10
+     - one spine register cannot give short wires to all four placements
+     - With the same pin height in every slice, the pins of the two rows are about 127 um apart, and a budget
+       that assumes a short top-side wire fails for at least two slices.
+     - minor
+     - The lower row is mirrored about the x axis, the pins are grouped toward the channel, and each slice
+       budget is derived from the longest route in any placement.
+     - flat timing across both levels in all four placements
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A context write accepted just before the quiesce acknowledgement is still in the north input buffer
+       when the scrub request reaches the slice, and lands after the scrub.
+     - critical
+     - A flush phase waits until every request accepted up to the acknowledgement has been forwarded. The
+       scrub request then reaches the slice three cycles after the last of them.
+     - test ``hazard``, model runs ``flr_messages``, ``flr_no_flush`` and ``flr_scrub_overtakes``
+   * - 2
+     - The drain ends before the function's last DMA issue is reported, because the issue is still at the
+       port when the probe reads a zero count. Its completion is delivered after the done.
+     - critical
+     - A port agreement under which the queue managers acknowledge a quiesce only after every DMA issue of
+       the function has been accepted.
+     - testbench queue manager model, model runs ``flr_messages`` and ``flr_early_ack``
+   * - 3
+     - The requester cannot tell whether a repeated FLR was merged, so it waits for a done that never comes
+       or takes one done for two requests.
+     - major
+     - One done per accepted request. The slot keeps a merge count and presents 1 + merge count dones.
+     - test ``flr_repeat``, model run ``flr_one_done``
+   * - 4
+     - Accesses held for a resetting function keep their credits and response slots, so a few of them
+       throttle and then stop all live traffic of that slice.
+     - major
+     - The retry pool (8) and the response slots (11) cover 4 held accesses beyond their loops, and the
+       queue managers agree to keep at most 4 such accesses outstanding per slice.
+     - test ``retry``
+   * - 5
+     - The DMA output budget has no allowance for clock insertion delay, so the top's clock latency eats
+       into the 765 ps budget.
+     - major
+     - Port budgets count from the mean clock arrival at the port registers, which is sign-off's
+       convention, so the insertion delay cancels against an external clock of the same latency. The
+       integration notes require the DMA engine's registers to be clocked by the same balanced tree, and
+       the top keeps its port registers on the balanced tree.
+     - sign-off port budgets and port-register skew, flat timing

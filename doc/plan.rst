@@ -1,0 +1,732 @@
+===========================
+Pluvialis-FLR Specification
+===========================
+
+Pluvialis-FLR is the function-level reset (FLR) and context scrub engine of the host interface of a
+2,048-function SR-IOV SmartNIC. It carries up to eight FLRs at once through quiesce, drain and scrub,
+tracks every DMA read by tag so that a function is drained before it is scrubbed, and keeps serving the
+queue managers' context reads and writes while rows are zeroed. It is built in ASAP7 for 850 MHz as a
+top level, ``pluvialis_flr``, with four placements of one hardened partition, ``ctx_slice``. The planned
+size is about 111,000 cells and 29 SRAM macros as placed.
+
+What is seen at the ports and registers, with every ordering rule, is given in the Pluvialis-FLR
+Interface Specification. This document covers the structure, the derived sizes and the physical plan.
+
+
+Levels, clocks and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Name
+     - Description
+   * - ``pluvialis_flr``
+     - Top level. Port registers, FLR sequencer with eight slots, DMA tag tracking, credit pools and
+       return buffers, APB registers, five SRAMs and the instances ``u_slice0`` to ``u_slice3``.
+   * - ``ctx_slice``
+     - Hardened partition, one netlist placed four times. Context tables of 512 functions, live request
+       queue, retry buffer, scrub set and walk.
+   * - ``clk``
+     - Core clock, 850 MHz (1.176 ns), 35 ps setup and 8 ps hold uncertainty.
+   * - ``apb_clk``
+     - Register clock, 100 MHz, asynchronous to ``clk``.
+   * - ``func``
+     - Functional mode, the main mode.
+   * - ``shift``
+     - Scan shift. Both clocks at 100 MHz, ``scan_en`` = 1, ``test_mode`` = 1.
+   * - ``LIVE_QUEUE_DEPTH``
+     - Parameter of both levels, 8 by default, accepted range 4 to 12. The top passes it to the slices.
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Each is asserted asynchronously and
+released through a two-stage reset synchronizer that ``test_mode`` bypasses. Every other register has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The top sends the synchronized
+core reset to the slices through two pipeline registers, and each slice registers it again at its pin.
+
+
+Function
+========
+
+Function numbering
+------------------
+
+A function number ``f`` has 11 bits. Its slice is ``f[1:0]`` and its local number ``l = f[10:2]``. Within
+the slice, ``l[0]`` selects the even or odd bank and ``l[8:1]`` the row. Each function owns exactly one row
+in each of the three tables of its slice, so a slice has six banks, numbered ``2 * table + l[0]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 40
+
+   * - Table
+     - Content
+     - Banks
+     - Macro
+   * - 0
+     - queue context
+     - 0 and 1
+     - ``fakeram_256x128``
+   * - 1
+     - MSI-X vector
+     - 2 and 3
+     - ``fakeram_256x128``
+   * - 2
+     - translation entry
+     - 4 and 5
+     - ``fakeram_256x64`` (low 64 bits of the data)
+   * - 3
+     - reserved, no bank
+     - none
+     - none
+
+FLR sequence
+------------
+
+An FLR request takes one of eight sequencer slots. The slot steps through the phases below, which the
+``SLOT_PHASE`` register shows with the codes given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 50 32
+
+   * - Phase
+     - Code
+     - Action
+     - Ends when
+   * - quiesce
+     - 1
+     - The slot presents a quiesce message for its function. Slots are served oldest first on the one
+       output channel.
+     - the message is taken
+   * - ack wait
+     - 2
+     - The slot waits for the queue managers' acknowledgement with its function.
+     - the acknowledgement arrives
+   * - drain
+     - 3
+     - The slot reads the function's in-flight counter once (a probe) and then follows every counter update
+       of that function.
+     - the count is zero
+   * - flush
+     - 4
+     - The slot waits until every context request accepted up to the cycle of the acknowledgement has been
+       forwarded to its slice.
+     - none of them is left at the top
+   * - scrub
+     - 5
+     - The slot sends the local function number to slice ``f[1:0]``, one request per slice per cycle, and
+       waits for the slice to report it done.
+     - the scrub done arrives
+   * - done
+     - 6
+     - The slot presents one ``flr_done`` for each request it has accepted, oldest slot first.
+     - every done is accepted and the slot is freed
+
+A request for a function whose slot has not yet sent its scrub request is merged into that slot, up to
+three merges. A merged request shares the slot's quiesce, drain and scrub and gets a done of its own, and
+the whole pass follows its acceptance. A request for a function whose slot has sent its scrub request, or
+is in the done phase, takes a slot of its own. That second slot runs its own quiesce, drain and flush, and
+holds its scrub request until the first slot has received its scrub done, so one function never has two
+entries in a slice's scrub set. A request that finds the merge count full, or no free slot, waits at the
+port.
+
+From the cycle after an FLR request is accepted until its last done is accepted, every DMA completion for
+that function is returned with ``dma_cpl_drop`` set. The decision is taken three cycles after the
+completion is accepted, against the slots and the requests still in the FLR input buffer, so completions
+accepted from two cycles before the request's acceptance up to two cycles before the last done's
+acceptance are dropped.
+
+DMA tag tracking
+----------------
+
+The DMA engine reports one event per cycle, an issue (tag, function, queue) or a completion (tag). Events
+pass a five-stage pipeline in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Action
+   * - 0
+     - Event accepted at the pins.
+   * - 1
+     - Port register. An issue writes ``{function, queue}`` (39 bits) into the 2048x39 tag table at the tag's
+       address, and a completion reads it.
+   * - 2
+     - Tag table data. The function of a completion is taken from it.
+   * - 3
+     - Counter read. The drop decision compares the function with every active FLR.
+   * - 4
+     - Counter data. A completion is loaded into the ``dma_cpl`` output register.
+   * - 5
+     - ``dma_cpl_valid`` with ``{tag, function, queue, drop}``. The new count is computed and written back.
+
+Counters are 16 bits, four to a 64-bit row, in four 128x64 two-port SRAMs. Function ``f`` uses memory
+``f[10:9]``, row ``f[8:2]`` and lane ``f[1:0]``, and each update writes its lane alone through the bit
+mask. One function can be updated in consecutive cycles, so the two results not yet in the memory are
+forwarded to the next two updates. An issue increments and saturates at 65,535. A completion of a zero
+count leaves it at zero and sets ``ERROR[0]``. A probe passes the count through and reports it to its slot.
+The probe takes a cycle without an event. When the port is busy, ``dma_evt_ready`` is dropped for one cycle
+and the following cycle is free. After reset a walk of 128 cycles zeroes the counters, and every input
+ready stays low meanwhile. The tag table is not initialized.
+
+Context access
+--------------
+
+A request carries ``write``, ``table``, the function, an 18-bit tag and 128 bits of write data. Reads are
+answered with the tag and 128 bits of data in any order. Writes are posted. Table 2 returns zero above
+bit 63. Table 3 reads zero, discards writes and sets ``ERROR[1]``.
+
+The top takes the request into its north input buffer and forwards it to the slice of its function once
+the slice's credit pools allow (see Credit loops and pools). The slice registers it at its pin (stage S1).
+In that cycle the hazard check compares the local function with the scrub set as it will stand after the
+current edge, so a join or a pass end at that edge counts. A request goes to the retry buffer when its
+function is in the scrub set, or when the retry buffer holds an older entry of that function. Every other
+request goes to the live request queue or, when nothing stored can issue and its bank is free, straight to
+its bank (bypass).
+
+A retry entry that entered for a function in the scrub set is held and records the scrub set entry that
+owns it. It is released when that entry leaves the set, and once released it stays released. An entry
+that entered only to follow an older entry of its function is released from the start.
+
+Each cycle one access enters the banks. The stored sources come first: the oldest released retry entry
+whose bank is free and the oldest live queue entry whose bank is free. When both can issue they take
+turns, because a stream to one function whose older accesses sit in the retry buffer would otherwise keep
+the queue waiting without bound. The S1 request bypasses only when neither stored source can issue. The live queue
+never holds an entry of a function that has joined a pass, and all accesses of one function are in one
+structure at a time, so one row keeps request order.
+
+Scrub walk
+----------
+
+The scrub set has eight entries, one per sequencer slot, each in one of four states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Meaning
+   * - joining
+     - Added by a scrub request. New requests of the function go to the retry buffer and are held. The
+       entry waits until every live queue entry and every retry entry of its function that was present when
+       the scrub request reached the slice has issued.
+   * - pending
+     - Joins the next pass.
+   * - in pass
+     - The walk zeroes the function's rows.
+   * - reporting
+     - The pass has ended and the function is no longer in the set. Its scrub done is reported once, one
+       per cycle in join order.
+
+When no pass runs and some entry is pending, a pass starts and every pending entry joins it. Each of the six
+banks has its own walk pointer. The bank arbiter gives the bank to the walk in every cycle in which no access
+uses it, and refuses an access in a cycle that follows three cycles without a walk step. In each cycle it
+holds the bank, the walk writes zero at its pointer if the row's function is in the pass, and advances.
+The pass ends once all six pointers have covered 256 rows.
+
+
+Pipeline and latency
+====================
+
+A read accepted on the north port in cycle 0 takes the following edges on the idle path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Edge
+     - Level
+     - Register
+   * - 1
+     - top
+     - north input register. Cycle 1 is the forward decision on the credits.
+   * - 2
+     - top
+     - spine register, which drives the slice request pins
+   * - 3
+     - slice
+     - S1. Cycle 3 is the hazard check, the route and the issue select.
+   * - 4
+     - slice
+     - bank issue registers, which drive the SRAM pins
+   * - 5
+     - slice
+     - SRAM capture. Cycle 5 is the bank select and zero extension.
+   * - 6
+     - slice
+     - slice response register
+   * - 7
+     - top
+     - return buffer entry (spine side). Cycle 7 is the return arbiter, one slice per cycle.
+   * - 8
+     - top
+     - north output register. ``ctx_rsp_valid`` is high in cycle 8.
+
+The idle read latency is 8 cycles against the limit of 9. Cycle 5 depends on the SRAM access time, which
+rests on a typical-only view, so the timing of that stage is an estimate.
+
+
+Derived sizes and margins
+=========================
+
+Credit loops and pools
+----------------------
+
+The top holds three pools for each slice. A credit is spent in the forward decision of cycle 1 and is
+usable again in the cycle given by its loop:
+
+* Live and retry credits. S1 decides the route in cycle 3 and returns the credit that it does not use.
+  The slice registers the return at edge 4 and the top takes it through one spine register at edge 5. The
+  forward decision adds the returns of that register to the count in the same cycle, so a credit is usable
+  again in cycle 5. The loop is 4 cycles.
+* Response slots. A slot is released when the response leaves the return buffer in cycle 7. The release is
+  registered at edge 8, so the slot is usable again in cycle 8. The loop is 7 cycles.
+
+One slice sustains one access per cycle when each pool covers its loop, plus the entries that can stay
+occupied for long:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 22 20 26
+
+   * - Pool
+     - Loop
+     - Held for long
+     - Size
+     - Margin
+   * - live queue entries
+     - 4
+     - none (the live queue holds no function in a pass)
+     - ``LIVE_QUEUE_DEPTH``
+     - 0 to 8 entries over the loop, so the S1 skid ``max(0, 4 - depth)`` is zero across 4 to 12
+   * - retry buffer entries
+     - 4
+     - 4 held accesses
+     - 8
+     - 0 at the port agreement of 4
+   * - response slots
+     - 7
+     - 4 held reads
+     - 11
+     - 0 at the port agreement of 4
+
+With more than four accesses held for functions in reset, the slice still runs, at a rate set by the
+credits left. The return buffer of each slice has 11 entries of 146 bits, so a reserved slot always has
+storage.
+
+Other sizes
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Quantity
+     - Derivation
+   * - scrub pass, idle slice
+     - 256 cycles, one row per bank per cycle in all six banks
+   * - scrub pass, full live load
+     - at most 1,024 cycles, because the walk gets at least one bank cycle in four
+   * - ``stat_pass_cycles``, ``PASS_MAX``
+     - 11 bits, saturating at 2,047, twice the worst pass
+   * - in-flight counter
+     - 16 bits, above the 2,048 tags that one function can hold
+   * - scrub set
+     - 8 entries, one per slot, so a join always finds a free entry
+   * - merge count
+     - 2 bits, up to 3 merges per slot
+   * - drop window
+     - decision 3 cycles after acceptance, within the 4 cycles either side that the interface leaves free
+   * - FLR input buffer
+     - 2 entries behind a registered ready, so the port runs at full rate
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 12 22
+
+   * - Instance
+     - Macro (size)
+     - Count
+     - Level
+     - Power (estimate)
+   * - tag table
+     - ``fakeram7_2048x39`` (20.3 x 166.6 um)
+     - 1
+     - top
+     - 4 mW
+   * - in-flight counters
+     - ``fakeregfile_128x64`` (8.4 x 33.6 um)
+     - 4
+     - top
+     - 1.5 mW each
+   * - queue contexts
+     - ``fakeram_256x128`` (16.7 x 84.0 um)
+     - 2 per slice
+     - slice
+     - 3 mW each
+   * - MSI-X vectors
+     - ``fakeram_256x128``
+     - 2 per slice
+     - slice
+     - 3 mW each
+   * - translation entries
+     - ``fakeram_256x64`` (16.7 x 42.0 um)
+     - 2 per slice
+     - slice
+     - 2 mW each
+
+Every macro is instantiated through a wrapper, as are clock gates and synchronizers. The kit's simulation
+model of ``fakeram`` ORs a write into the old word, so writes are always full words and simulation uses a
+corrected copy. The kit has no usable model of ``fakeregfile_128x64``, so the project keeps its own. Every
+macro has a typical-only Liberty view, so all macro timing and power figures are estimates and sign-off
+applies a 10% derate to these instances.
+
+
+Floorplan
+=========
+
+Top
+---
+
+The top is a rectangle near 345 x 250 um, at about 4:3. The four slices stand in two rows on either side of
+a vertical spine, each with its port edge toward the spine and its pin group toward the channel between
+the rows, so the four groups meet near the middle of the spine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Instance
+     - Position
+     - Orientation
+     - Port edge, pin group
+   * - ``u_slice1``
+     - north-east
+     - R0
+     - west edge, south end
+   * - ``u_slice0``
+     - north-west
+     - MY
+     - east edge, south end
+   * - ``u_slice3``
+     - south-east
+     - MX
+     - west edge, north end
+   * - ``u_slice2``
+     - south-west
+     - R180
+     - east edge, north end
+
+The spine runs from the north edge, where the context port enters, to the south edge, where APB, clock,
+reset and test ports enter. The channel between the slice rows is a plain channel of at most 12 um
+(10.8 um as set) and carries the sequencer and status wiring to the spine.
+
+The tag table stands against the west core edge, mirrored so that its pins face east. The FLR and DMA port
+registers, the tag and counter pipeline and the sequencer sit in a band east of it, and the four counter
+SRAMs stand in one column at the far side of the band with their pins facing the tag table. The DMA
+budgets leave about a third of a cycle on each side, so this logic must stay within a few tens of microns
+of its pins, which enter the west edge over the tag table. The quiesce pins are at the west end of the
+north edge.
+
+The width follows from the west band (tag table, logic band and counter column with their halos, about
+57 um), two slices of 125 um with halos and the spine. The height follows from two slices of 115 um, their
+halos and the channel. Macros are placed R0, MX, MY or R180 only, on the manufacturing grid, with 2 um
+halos.
+
+Slice
+-----
+
+Each slice is about 125 x 115 um. In the R0 frame the pins are on the west edge, in its south half. The
+queue context pair stands against the east edge and the MSI-X pair beside it, both against the north edge,
+each pair facing across its own 8 um pin channel. The two translation entry macros are stacked in one
+column between the pairs and the port band, with their pins toward the ports. The ingress, live queue,
+retry buffer, arbiters and egress fill a 14 um band along the port edge and the strip south of the
+macros. The width is the port band, the translation column with its halos (20.7 um) and two pairs with
+their channels and halos (45.4 um each), 125.5 um in all. The height is set from the scan-inserted netlist
+with taps, at 53% utilization of the area free of macros and halos, and the top outline follows from the
+slice outline.
+
+
+Clocking
+========
+
+Each slice builds its own tree from its ``clk`` pin. The top tree balances the top's registers against
+the slices' internal insertion delay, so that top and slice registers see the same arrival. SRAM clock pins
+hang on the register tree of their level, not on a separate branch. ``apb_clk`` has its own tree, which
+reaches only the APB side of the handshake.
+
+Port budgets count from the mean clock arrival at the port registers, which is sign-off's convention.
+The top keeps every port register on the balanced tree, within sign-off's limit on skew at port registers,
+so the insertion delay cancels against an external clock of the same latency (see the Pluvialis-FLR
+Integration Notes, section Port budgets).
+
+Wide registers (live queue and retry buffer entries, input buffers, output skids, return buffer entries,
+APB held data) are gated through the wrapper around the kit's ICG cell, whose test enable is ``scan_en``.
+A gated register has no enable multiplexer.
+
+
+Scan
+====
+
+Plain flops are replaced by scan flops and stitched by location into 20 chains that shift at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Level
+     - Clock domain
+   * - 0 to 2
+     - top
+     - ``clk``
+   * - 3
+     - top
+     - ``apb_clk``
+   * - ``4 + 4s`` to ``7 + 4s``
+     - slice ``s``
+     - ``clk``
+
+No chain mixes clock domains. The reset synchronizers keep their asynchronous flops and are not on a
+chain, and ``test_mode`` bypasses them. The SRAMs are outside the chains.
+
+
+Power grid and IR drop
+======================
+
+Slices carry rails on M1 and M2, straps on M5 and M6, and supply pins on M6. The top has the same rails and
+straps for its own cells and a mesh on M7 to M9 over the whole core, whose M7 straps join the slices' M6
+pins. Memories are fed from the M5 straps that cross them. Signals use M1 to M6 in the slices and M1 to M7
+at the top, and M8 and M9 carry only power.
+
+The static drop limit of 3% per rail is shared between the levels, since their drops add, as 2% for the top
+and 1% for the slice (14 mV and 7 mV at 0.7 V). The SRAM power taken for the analysis is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Macros
+     - Macro power (estimate)
+   * - slice
+     - 4 x 256x128, 2 x 256x64
+     - 16 mW per slice
+   * - top
+     - tag table, 4 counter SRAMs
+     - 10 mW
+   * - whole design
+     - 29 macros
+     - 74 mW
+
+At most 25% of the cells at each level are SLVT. The share is measured on each level's final netlist.
+
+
+Protocol models
+===============
+
+The FLR protocol and the slice pipeline that reads and writes the scrub set are model-checked with two
+Murphi models, run by ``make model`` outside CI with Rumur (Debian package ``rumur``, C compiled with
+``-O2 -mcx16``, two threads, 300 s limit per run). Each model also runs with one design rule switched off
+and must then find its counterexample, which shows that its checks can fail.
+
+Message model
+-------------
+
+The message model, ``flr_messages``, covers the PCIe FLR logic, the sequencer slots, the queue managers,
+the DMA engine, the counter pipeline and one slice, each message as one rule. A message that a state does
+not expect is an error (a quiesce acknowledgement, scrub done or FLR done that no slot or request waits
+for). It checks the following properties.
+
+* Data. At its scrub done, a slot's function has no pending write and no row content from before the
+  slot's quiesce acknowledgement.
+* DMA. A completion of a tag issued before an FLR is never returned without drop after that FLR's done.
+* Ownership. No live write exists for a function that has joined a pass, and a function has one open slot
+  at most.
+* Progress. Every accepted request gets one done, and from every state a state can be reached in which
+  every request is done and all traffic is gone.
+
+It runs with 2 slots, 2 functions in one slice, 2 tags, one merge, two outstanding requests per function
+and one write in flight per function. Decisions taken to write it:
+
+* DMA events of different tags travel independently, a superset of the in-order port. The count is the
+  number of issued and accepted tags not yet completed, and a probe with the updates that follow it is one
+  rule that ends the drain at a zero count.
+* The flush and drain phases are one phase with two conditions.
+* A scrub request travels to its slice behind every context request forwarded before it. The interface
+  states the matching timing rule, and the top keeps three cycles of margin on it.
+* The walk is atomic at the pass end, since no access of a joined function reaches its rows meanwhile (the
+  pipeline model checks this).
+* The queue managers resume DMA issues for a function once every FLR accepted for it has had its done
+  accepted. Reads are left out.
+
+Pipeline model
+--------------
+
+The pipeline model, ``slice_pipeline``, steps one slice cycle by cycle: S1 with the hazard check, the live
+queue, the retry buffer with held, released and join-wait marks, the scrub set with joining, pending, in
+pass and reporting states, the walk with the one-in-four rule, the issue register, the response pipeline,
+the top's return buffer, the three credit pools with the slice's credit registers and the top's spine
+register. Only the stalls and bypasses stated above are modelled. It checks the following properties.
+
+* Ownership. No live queue entry belongs to a function that has joined a pass, no issued access to a
+  function in its pass, and no held retry entry to a function outside the set.
+* Data. The walk never zeroes a row while an access presented before the function's scrub request is
+  pending, and each row of a pass is zero at its end.
+* Order. Every access to a row is performed with no older access to that row pending.
+* Credits. Each pool is conserved, and no queue or buffer overflows.
+* Deadlock. From every state the slice can drain.
+
+It runs with one table, one bank of two rows (two functions), ``LIVE_QUEUE_DEPTH`` 4, a retry buffer of 4
+(the loop without the held margin) and 2 response slots, and again with two banks of one row. Decisions
+taken to write it:
+
+* The scrub set is kept per function rather than per entry.
+* The top's request spine register is left out. A credit is spent in the cycle in which the request is
+  presented at the slice pins, with the returns of that cycle, which gives the top more freedom than it
+  has.
+* The walk's zero write is applied at the edge at which it is issued, after the access that is already in
+  the issue register, which is the order of the SRAM writes.
+* Order is checked with a rank per pending access, the number of older pending accesses to its row.
+* A scrub request for a function may follow its scrub done by one cycle, much sooner than the top can.
+* A row holds only a written or zero mark.
+
+Results
+-------
+
+The figures below are from one ``make model`` run, which took under six minutes in all. The state count of
+a run that ends in a counterexample changes from run to run, because the two threads search in a
+different order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 16 10 14
+
+   * - Run
+     - Rule switched off
+     - States
+     - Time
+     - Result
+   * - ``flr_messages``
+     - none
+     - 1,457,911
+     - 52 s
+     - no error
+   * - ``flr_no_flush``
+     - flush phase
+     - 118,346
+     - 1 s
+     - counterexample
+   * - ``flr_early_ack``
+     - acknowledgement after the last issue
+     - 678,085
+     - 7 s
+     - counterexample
+   * - ``flr_one_done``
+     - one done per accepted request
+     - 153,596
+     - 1 s
+     - counterexample
+   * - ``flr_scrub_overtakes``
+     - scrub request behind forwarded requests
+     - 68,653
+     - 1 s
+     - counterexample
+   * - ``flr_late_merge``
+     - none (check that no merge follows the pass end)
+     - 38,007
+     - 1 s
+     - counterexample
+   * - ``slice_one_bank``
+     - none
+     - 482,684
+     - 98 s
+     - no error
+   * - ``slice_two_banks``
+     - none
+     - 349,962
+     - 87 s
+     - no error
+   * - ``slice_current_set``
+     - hazard check against the set after the edge
+     - 57,292
+     - 1 s
+     - counterexample
+   * - ``slice_release_undone``
+     - sticky release and the join wait for retry entries
+     - 369,519
+     - 22 s
+     - counterexample
+   * - ``slice_no_join_wait``
+     - join wait
+     - 100,285
+     - 3 s
+     - counterexample
+
+Findings
+--------
+
+The first finding concerns a release that a second join undoes. If a retry entry is released only while
+its function is out of the scrub set, a write that followed a held read of function A into the retry
+buffer, and is still waiting for its bank when A joins again, is held once more. The walk of A's second
+pass then zeroes the row before the write lands, although the write was presented before the second
+scrub request. In the shortest trace, A and B are scrubbed, A in the first pass and B in the second. Reads
+of A are held during the first pass and released at its end. B's walk refuses the bank, a write of A
+follows the reads into the retry buffer, A's done is reported and A is requested again, and A's next pass
+zeroes the row with the write still pending. The design therefore keeps a release bit that stays set, and
+a joining function waits for its retry entries that are present at the join.
+
+The second finding concerns a merge after the pass has ended. With the plan's rule, a request for function
+A was merged while A's slot waited for its scrub done, even when the pass had already ended in the slice
+and the done was on its way. Such a request got no scrub after its own acceptance. The design therefore
+merges only until the slot sends its scrub request, and a later request takes a slot of its own.
+
+What the models leave out
+-------------------------
+
+The models do not cover tables, the tag and data contents, table code 3, more than two functions, the
+full pool sizes, the scrub set entry numbers, the statistics, APB, resets, and the timing of the top's
+counter pipeline. They check that the slice can always drain, not that each access issues within a
+bound. These are covered by the testbench.
+
+
+Implementation status
+=====================
+
+Measured results are entered here from the sign-off runs, against the targets of the statement of work,
+section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Limit
+     - Measured
+   * - setup and hold, both levels, flat
+     - met at SS and FF with OCV
+     - not yet measured
+   * - idle read latency
+     - 9 cycles
+     - not yet measured
+   * - sustained live accesses
+     - 990 per 1,000 cycles
+     - not yet measured
+   * - worst scrub pass
+     - 1,024 cycles
+     - not yet measured
+   * - static IR drop
+     - 2% top, 1% slice
+     - not yet measured
+   * - SLVT share
+     - 25% per level
+     - not yet measured
+   * - slice utilization
+     - 53%
+     - not yet measured

@@ -7,6 +7,7 @@ export LIVE_QUEUE_DEPTH
 -include mk/sim.mk
 -include mk/model.mk
 -include mk/flow.mk
+-include mk/scan.mk
 
 .PHONY: help ci ci-signoff ci-early signoff
 

@@ -324,7 +324,8 @@ through a two-stage synchronizer on its own clock, and each clock must run while
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
      - The APB side returns to idle, with ``apb_pready`` and ``apb_pslverr`` low from the first ``apb_clk``
-       edge. A transfer in progress is abandoned, and a write in progress may or may not take effect. No
+       edge. A write in progress may or may not take effect. An access phase still held at the release, with
+       no setup phase since, ends with ``apb_pslverr`` within 4 ``apb_clk`` cycles. No
        transfer is taken until the release. The core domain, its registers and all traffic are unaffected.
 
 The 8 cycles of ``rst_n`` cover the synchronizer, the two pipeline registers that carry the reset to the
@@ -403,8 +404,8 @@ Event counters wrap at 2\ :sup:`32`.
    * - 0x000
      - ``SLOT_PHASE``
      - RO
-     - bits ``3s+2:3s`` for slot ``s`` = 0 to 7: 0 idle, 1 quiesce, 2 ack wait, 3 drain, 4 flush, 5 scrub,
-       6 done. Bits 31 to 24 read zero.
+     - bits ``3s+2:3s`` for slot ``s`` = 0 to 7: 0 idle, 1 quiesce, 2 ack wait, 3 drain, 4 flush, 5 scrub
+       (request not yet sent), 6 done, 7 scrub (request sent, no more merges). Bits 31 to 24 read zero.
    * - 0x020 + 4s
      - ``SLOT_FUNC``
      - RO
@@ -493,7 +494,9 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - APB access during ``rst_n`` or the counter walk
      - ``apb_pslverr``, read data zero, no effect.
    * - APB access during ``apb_rst_n``
-     - Not taken. A transfer in progress is abandoned, and a write in progress may or may not take effect.
+     - Not taken. ``apb_pready`` stays low during the reset. A write in progress may or may not take
+       effect. An access phase that is still held when the reset ends, with no setup phase seen since,
+       is answered with ``apb_pslverr`` within 4 ``apb_clk`` cycles of the release.
    * - completion during an FLR of its function (drop window)
      - ``dma_cpl_drop`` is set for a completion accepted more than 4 cycles after the FLR request's
        acceptance and more than 4 cycles before the acceptance of its last done. It is clear more than 4

@@ -547,18 +547,25 @@ for). It checks the following properties.
 * Data. At its scrub done, a slot's function has no pending write and no row content from before the
   slot's quiesce acknowledgement.
 * DMA. A completion of a tag issued before an FLR is never returned without drop after that FLR's done.
-* Ownership. No live write exists for a function that has joined a pass, and a function has one open slot
-  at most.
+* Ownership. No live write exists for a function that has joined a pass. A function has at most one slot
+  open to merges and at most one slot whose scrub request is out. A scrub done is credited only to the
+  slot whose scrub request produced it.
 * Progress. Every accepted request gets one done, and from every state a state can be reached in which
   every request is done and all traffic is gone.
 
-It runs with 2 slots, 2 functions in one slice, 2 tags, one merge, two outstanding requests per function
-and one write in flight per function. Decisions taken to write it:
+It runs with 2 slots, 2 functions in one slice, 2 tags, one merge, three outstanding requests per function
+and one write in flight per function. Three requests are the fewest with which a request can merge into a
+second slot of its function while the pass of the first slot ends. Decisions taken to write it:
 
 * DMA events of different tags travel independently, a superset of the in-order port. The count is the
   number of issued and accepted tags not yet completed, and a probe with the updates that follow it is one
   rule that ends the drain at a zero count.
 * The flush and drain phases are one phase with two conditions.
+* The scrub request leaves in the step that ends the flush, unless another slot of the function has its
+  scrub request out. A merge between the flush end and the scrub request has the same effect as one just
+  before the flush end.
+* Each scrub request, scrub set entry and scrub done also records the slot that sent the request. The
+  design has no such field, and the model uses it only to check which slot is credited.
 * A scrub request travels to its slice behind every context request forwarded before it. The interface
   states the matching timing rule, and the top keeps three cycles of margin on it.
 * The walk is atomic at the pass end, since no access of a joined function reaches its rows meanwhile (the
@@ -600,7 +607,8 @@ taken to write it:
 Results
 -------
 
-The figures below are from one ``make model`` run, which took under six minutes in all. The state count of
+The figures below are from one ``make model`` run, which took about 12 minutes in all, compiles included.
+The times were measured on a shared machine and vary with its load. The state count of
 a run that ends in a counterexample changes from run to run, because the two threads search in a
 different order.
 
@@ -615,58 +623,68 @@ different order.
      - Result
    * - ``flr_messages``
      - none
-     - 1,457,911
-     - 52 s
+     - 1,795,143
+     - 128 s
      - no error
    * - ``flr_no_flush``
      - flush phase
-     - 118,346
-     - 1 s
+     - 130,427
+     - 3 s
      - counterexample
    * - ``flr_early_ack``
      - acknowledgement after the last issue
-     - 678,085
-     - 7 s
+     - 771,925
+     - 19 s
      - counterexample
    * - ``flr_one_done``
      - one done per accepted request
-     - 153,596
-     - 1 s
+     - 110,738
+     - 2 s
      - counterexample
    * - ``flr_scrub_overtakes``
      - scrub request behind forwarded requests
-     - 68,653
-     - 1 s
+     - 121,482
+     - 3 s
      - counterexample
    * - ``flr_late_merge``
      - none (check that no merge follows the pass end)
-     - 38,007
+     - 1,795,143
+     - 114 s
+     - no error
+   * - ``flr_merge_until_done``
+     - merge only before the scrub request (check as in ``flr_late_merge``)
+     - 29,243
      - 1 s
+     - counterexample
+   * - ``flr_done_any_slot``
+     - scrub done only to the slot with its scrub request out
+     - 432,849
+     - 11 s
      - counterexample
    * - ``slice_one_bank``
      - none
      - 482,684
-     - 98 s
+     - 139 s
      - no error
    * - ``slice_two_banks``
      - none
      - 349,962
-     - 87 s
+     - 121 s
      - no error
    * - ``slice_current_set``
      - hazard check against the set after the edge
-     - 57,292
-     - 1 s
+     - 62,829
+     - 4 s
      - counterexample
    * - ``slice_release_undone``
      - sticky release and the join wait for retry entries
-     - 369,519
-     - 22 s
+     - 364,285
+     - 29 s
      - counterexample
    * - ``slice_no_join_wait``
      - join wait
-     - 100,285
-     - 3 s
+     - 108,854
+     - 6 s
      - counterexample
 
 Findings
@@ -682,10 +700,21 @@ follows the reads into the retry buffer, A's done is reported and A is requested
 zeroes the row with the write still pending. The design therefore keeps a release bit that stays set, and
 a joining function waits for its retry entries that are present at the join.
 
-The second finding concerns a merge after the pass has ended. With the plan's rule, a request for function
-A was merged while A's slot waited for its scrub done, even when the pass had already ended in the slice
-and the done was on its way. Such a request got no scrub after its own acceptance. The design therefore
-merges only until the slot sends its scrub request, and a later request takes a slot of its own.
+The second finding concerns a merge after the pass has ended. The plan first merged a request into its
+function's slot until that slot received its scrub done. In the shortest trace (``flr_merge_until_done``),
+the scrub request of A joins, the pass starts and ends in the slice, and a second request for A is merged
+while the scrub done is on its way. That request gets no scrub after its acceptance. The design therefore
+merges only until the slot sends its scrub request. A later request takes a slot of its own with its own
+quiesce, drain and flush, and that slot holds its scrub request until the first slot has received its scrub
+done. With this rule ``flr_late_merge`` finds no merge after the pass end, including merges into a held
+second slot while the first slot's pass ends.
+
+The rule puts two slots of one function in the scrub phase at once, and a scrub done carries only the
+function. The slot that holds its scrub request must not take the done of the first slot's pass, because
+its own pass has not run. The top credits a scrub done only to the slot whose scrub request is out. In
+``flr_done_any_slot`` a done goes to every slot of the function in the scrub phase. The held slot is then
+credited with the first slot's pass, whose scrub request left before the held slot's request was accepted,
+so writes accepted up to the held slot's quiesce acknowledgement can survive it.
 
 What the models leave out
 -------------------------
@@ -693,7 +722,9 @@ What the models leave out
 The models do not cover tables, the tag and data contents, table code 3, more than two functions, the
 full pool sizes, the scrub set entry numbers, the statistics, APB, resets, and the timing of the top's
 counter pipeline. They check that the slice can always drain, not that each access issues within a
-bound. These are covered by the testbench.
+bound. The message model counts requests per function, so it does not check that the dones of one function
+leave in the order of its requests when two of its slots are in the done phase. These are covered by the
+testbench.
 
 
 Implementation status

@@ -42,6 +42,8 @@ module apb_port (
   logic        finish;
   logic        abort;
   logic        refuse;
+  logic        orphan_q;
+  logic        orphan;
   logic        held_clk;
   logic        response_clk;
 
@@ -82,6 +84,10 @@ module apb_port (
   // phase is still seen in the cycle after pready.
   assign start = (state_q == IDLE) & armed_q & psel_q & penable_q & ~ack_sync;
   assign refuse = start & ~alive_sync;
+
+  // An access phase that was already under way when the APB side left reset has no
+  // setup phase behind it, so it is answered with an error instead of waiting forever.
+  assign orphan = (state_q == IDLE) & orphan_q & ~armed_q & psel_q & penable_q;
   assign finish = (state_q == WAIT_ACK) & ack_sync;
   assign abort = (state_q == WAIT_ACK) & ~ack_sync & ~alive_sync;
 
@@ -92,9 +98,13 @@ module apb_port (
       req_q <= 1'b0;
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
+      orphan_q <= 1'b1;
     end else begin
-      pready_q <= refuse | finish | abort;
-      pslverr_q <= refuse | abort | (finish & core_error);
+      pready_q <= refuse | finish | abort | orphan;
+      pslverr_q <= refuse | abort | orphan | (finish & core_error);
+      if (orphan | (psel_q & ~penable_q)) begin
+        orphan_q <= 1'b0;
+      end
       if (psel_q & ~penable_q) begin
         armed_q <= 1'b1;
       end else if (start) begin

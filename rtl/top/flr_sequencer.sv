@@ -470,7 +470,8 @@ module flr_sequencer (
   for (genvar k = 0; k < 8; k++) begin : g_active
     assign active_valid[k] = (phase_q[k] != IDLE);
     assign active_func[k] = func_q[k];
-    assign slot_phase[k] = phase_q[k];
+    // status code 7 marks a scrub whose request has left, after which no request merges
+    assign slot_phase[k] = scrub_open[k] ? 3'd7 : phase_q[k];
     assign slot_func[k] = func_q[k];
     assign slot_merge[k] = merge_q[k];
   end

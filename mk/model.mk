@@ -8,7 +8,7 @@ model-tool:
 	@command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 
 # each run is: name, model, constants to change, and the line its log must contain
-# the runs with a changed constant switch off one design rule and must find its counterexample
+# a run that switches off a design rule must find its counterexample
 model: model-tool
 	@mkdir -p $(MODEL_DIR); \
 	failed=0; \
@@ -40,7 +40,9 @@ model: model-tool
 	run flr_early_ack flr_messages "ACK_AFTER_ISSUE=false" "completion from before an FLR delivered after its done"; \
 	run flr_one_done flr_messages "DONE_PER_REQUEST=false" "slot freed with a request of its function still waiting"; \
 	run flr_scrub_overtakes flr_messages "SCRUB_BEHIND_REQUESTS=false" "still pending at scrub done"; \
-	run flr_late_merge flr_messages "MERGE_BEFORE_PASS_END=true" "request merged after its function's pass ended"; \
+	run flr_late_merge flr_messages "MERGE_BEFORE_PASS_END=true" "No error found"; \
+	run flr_merge_until_done flr_messages "MERGE_BEFORE_SCRUB_REQUEST=false MERGE_BEFORE_PASS_END=true" "request merged after its function's pass ended"; \
+	run flr_done_any_slot flr_messages "DONE_TO_SENDING_SLOT=false" "scrub done credited to a slot whose scrub request did not produce it"; \
 	run slice_one_bank slice_pipeline "" "No error found"; \
 	run slice_two_banks slice_pipeline "BANKS=2 ROWS=1" "No error found"; \
 	run slice_current_set slice_pipeline "HAZARD_NEXT=false" "live queue holds a function that has joined"; \

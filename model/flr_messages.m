@@ -6,7 +6,7 @@ const
   FUNCS: 2;
   TAGS: 2;
   MERGE_MAX: 1;
-  REQUEST_MAX: 2;
+  REQUEST_MAX: 3;
   SPINE_MAX: 4;
 
   -- design rules that a check run switches off one at a time
@@ -14,7 +14,9 @@ const
   ACK_AFTER_ISSUE: true;
   DONE_PER_REQUEST: true;
   SCRUB_BEHIND_REQUESTS: true;
-  -- finding run: no request may be merged after its function's pass has ended
+  MERGE_BEFORE_SCRUB_REQUEST: true;
+  DONE_TO_SENDING_SLOT: true;
+  -- no request may be merged after the pass of its slot has ended
   MERGE_BEFORE_PASS_END: false;
 
 type
@@ -31,6 +33,7 @@ type
     dones: 0 .. MERGE_MAX + 1;
     drained: boolean;
     flush_count: 0 .. FUNCS;
+    sent: boolean;
   end;
 
   tag_phase_t: enum { T_FREE, T_ISSUE, T_OUT, T_COMPLETE };
@@ -59,9 +62,11 @@ type
 
   spine_kind_t: enum { K_WRITE, K_SCRUB };
 
+  -- owner: the slot whose scrub request it is, known to the model only
   spine_entry_t: record
     kind: spine_kind_t;
     func: func_t;
+    owner: slot_t;
   end;
 
   manager_t: record
@@ -83,8 +88,10 @@ var
   spine: array [0 .. SPINE_MAX - 1] of spine_entry_t;
   spine_count: 0 .. SPINE_MAX;
   scrub_side: array [func_t] of boolean;
+  side_owner: array [func_t] of slot_t;
 
   set: array [func_t] of set_state_t;
+  set_owner: array [func_t] of slot_t;
   pass: boolean;
   done_sent: array [func_t] of boolean;
 
@@ -114,6 +121,30 @@ begin
     if slot[s].phase != P_FREE & slot[s].func = f then return true; end;
   end;
   return false;
+end;
+
+-- open to merges
+function open(s: slot_t; f: func_t): boolean;
+begin
+  if slot[s].phase = P_FREE | slot[s].phase = P_DONE | slot[s].func != f then return false; end;
+  return !MERGE_BEFORE_SCRUB_REQUEST | !(slot[s].phase = P_SCRUB & slot[s].sent);
+end;
+
+-- another slot of the function has sent its scrub request and waits for its done
+function twin(s: slot_t): boolean;
+begin
+  for j: slot_t do
+    if j != s & slot[j].phase = P_SCRUB & slot[j].func = slot[s].func then
+      if slot[j].sent then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- the pass that the slot's scrub request joined has ended
+function pass_ended(s: slot_t; f: func_t): boolean;
+begin
+  return set[f] = S_REPORT & set_owner[f] = s | done_sent[f] & set_owner[f] = s;
 end;
 
 function member(f: func_t): boolean;
@@ -157,10 +188,25 @@ begin
   spine_count := spine_count + 1;
 end;
 
-procedure join(f: func_t);
+procedure send_scrub(s: slot_t);
+var f: func_t;
+begin
+  f := slot[s].func;
+  slot[s].sent := true;
+  if SCRUB_BEHIND_REQUESTS then
+    spine_push(K_SCRUB, f);
+    spine[spine_count - 1].owner := s;
+  else
+    scrub_side[f] := true;
+    side_owner[f] := s;
+  end;
+end;
+
+procedure join(f: func_t; s: slot_t);
 begin
   assert set[f] = S_FREE "scrub request for a function already in the set";
   set[f] := S_JOINING;
+  set_owner[f] := s;
 end;
 
 procedure deliver_write(f: func_t);
@@ -185,7 +231,9 @@ begin
     row[f].dirty := false;
     for s: slot_t do row[f].marks[s] := false; end;
     scrub_side[f] := false;
+    undefine side_owner[f];
     set[f] := S_FREE;
+    undefine set_owner[f];
     done_sent[f] := false;
   end;
   for t: tag_t do
@@ -204,25 +252,23 @@ ruleset f: func_t do
   rule "flr request"
     outstanding[f] < REQUEST_MAX
   ==>
-  var open: boolean; merged: boolean; taken: boolean;
+  var found: boolean; taken: boolean;
   begin
-    open := false;
-    merged := false;
+    found := false;
+    taken := false;
     for s: slot_t do
-      if slot[s].phase != P_FREE & slot[s].phase != P_DONE & slot[s].func = f then
-        open := true;
+      if !found & open(s, f) then
+        found := true;
         if slot[s].merges < MERGE_MAX then
           if MERGE_BEFORE_PASS_END then
-            assert !(slot[s].phase = P_SCRUB & (set[f] = S_REPORT | done_sent[f]))
-              "request merged after its function's pass ended";
+            assert !pass_ended(s, f) "request merged after its function's pass ended";
           end;
           slot[s].merges := slot[s].merges + 1;
-          merged := true;
+          taken := true;
         end;
       end;
     end;
-    taken := merged;
-    if !open then
+    if !found then
       for s: slot_t do
         if !taken & slot[s].phase = P_FREE then
           slot[s].phase := P_QUIESCE;
@@ -333,18 +379,26 @@ ruleset s: slot_t do
     slot[s].drained := true;
   end;
 
-  rule "scrub request"
+  -- the scrub request leaves with the flush end unless another slot of the function is still in its pass
+  rule "flush ends"
     slot[s].phase = P_DRAIN & slot[s].drained & (!FLUSH_PHASE | slot[s].flush_count = 0)
   ==>
   begin
     slot[s].phase := P_SCRUB;
     undefine slot[s].drained;
     undefine slot[s].flush_count;
-    if SCRUB_BEHIND_REQUESTS then
-      spine_push(K_SCRUB, slot[s].func);
+    if twin(s) then
+      slot[s].sent := false;
     else
-      scrub_side[slot[s].func] := true;
+      send_scrub(s);
     end;
+  end;
+
+  rule "held scrub request"
+    slot[s].phase = P_SCRUB & !slot[s].sent & !twin(s)
+  ==>
+  begin
+    send_scrub(s);
   end;
 end;
 
@@ -384,16 +438,15 @@ end;
 rule "slice takes spine head"
   spine_count > 0
 ==>
-var k: spine_kind_t; f: func_t;
+var f: func_t;
 begin
-  k := spine[0].kind;
   f := spine[0].func;
-  spine_pop();
-  if k = K_WRITE then
+  if spine[0].kind = K_WRITE then
     deliver_write(f);
   else
-    join(f);
+    join(f, spine[0].owner);
   end;
+  spine_pop();
 end;
 
 ruleset f: func_t do
@@ -402,7 +455,8 @@ ruleset f: func_t do
   ==>
   begin
     scrub_side[f] := false;
-    join(f);
+    join(f, side_owner[f]);
+    undefine side_owner[f];
   end;
 
   rule "live write performed"
@@ -435,6 +489,7 @@ ruleset f: func_t do
     done_sent[f] := true;
   end;
 
+  -- the done carries the function only, so it goes to the slot of that function with its scrub request out
   rule "scrub done accepted"
     done_sent[f]
   ==>
@@ -443,7 +498,8 @@ ruleset f: func_t do
     done_sent[f] := false;
     found := false;
     for s: slot_t do
-      if slot[s].phase = P_SCRUB & slot[s].func = f then
+      if slot[s].phase = P_SCRUB & slot[s].func = f & (!DONE_TO_SENDING_SLOT | slot[s].sent) then
+        assert s = set_owner[f] "scrub done credited to a slot whose scrub request did not produce it";
         found := true;
         assert !row[f].marks[s] "row holds data from before the quiesce acknowledgement at scrub done";
         assert !(write[f].phase != W_NONE & write[f].marks[s]) "write from before the quiesce acknowledgement still pending at scrub done";
@@ -454,9 +510,11 @@ ruleset f: func_t do
           slot[s].dones := 1;
         end;
         undefine slot[s].merges;
+        undefine slot[s].sent;
       end;
     end;
     assert found "scrub done that no slot expects";
+    undefine set_owner[f];
   end;
 end;
 
@@ -505,10 +563,14 @@ ruleset s: slot_t do
   end;
 end;
 
-invariant "one slot per function before its scrub done"
+invariant "one slot per function open to merges"
+  forall f: func_t do forall s1: slot_t do forall s2: slot_t do
+    (s1 != s2 & open(s1, f)) -> !open(s2, f)
+  end end end;
+
+invariant "one scrub request per function out"
   forall s1: slot_t do forall s2: slot_t do
-    (s1 != s2 & slot[s1].phase != P_FREE & slot[s1].phase != P_DONE
-     & slot[s2].phase != P_FREE & slot[s2].phase != P_DONE)
+    (s1 != s2 & slot[s1].phase = P_SCRUB & slot[s1].sent & slot[s2].phase = P_SCRUB & slot[s2].sent)
     -> slot[s1].func != slot[s2].func
   end end;
 

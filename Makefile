@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-LIVE_QUEUE_DEPTH ?= 8
+LIVE_QUEUE_DEPTH ?= 12
 export LIVE_QUEUE_DEPTH
 
 -include mk/sim.mk

@@ -29,7 +29,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=scrub_load +seed=3",
+      "+test=hazard +seed=4",
+      "+test=retry +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=one_slice +seed=7",
+      "+test=flr_repeat +seed=8",
+      "+test=resets +seed=9",
+      "+test=apb +seed=10",
+      "+test=mixed +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -175,10 +175,14 @@ module ctx_router #(
   assign forward_seen = forward_q;
   assign table3_seen = table3_q;
 
+  // pool bounds, kept from one cycle to the next, so a random power-up state stays quiet
   for (genvar s = 0; s < 4; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) live_count_q[s] <= LIVE_WIDTH'(LIVE_QUEUE_DEPTH));
-    assert property (@(posedge clk) disable iff (!rst_n) retry_count_q[s] <= RETRY_WIDTH'(RETRY_DEPTH));
-    assert property (@(posedge clk) disable iff (!rst_n) rsp_count_q[s] <= RSP_WIDTH'(RSP_SLOTS));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (live_count_q[s] <= LIVE_WIDTH'(LIVE_QUEUE_DEPTH)) |=> (live_count_q[s] <= LIVE_WIDTH'(LIVE_QUEUE_DEPTH)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (retry_count_q[s] <= RETRY_WIDTH'(RETRY_DEPTH)) |=> (retry_count_q[s] <= RETRY_WIDTH'(RETRY_DEPTH)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (rsp_count_q[s] <= RSP_WIDTH'(RSP_SLOTS)) |=> (rsp_count_q[s] <= RSP_WIDTH'(RSP_SLOTS)));
   end
 
 endmodule

@@ -1,5 +1,5 @@
 module pluvialis_flr #(
-  parameter int LIVE_QUEUE_DEPTH = 8
+  parameter int LIVE_QUEUE_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

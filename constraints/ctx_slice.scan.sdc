@@ -1,0 +1,9 @@
+source /opt/signoff/sdc.tcl
+
+# scan ports, half of the mode's clock period
+set scan_budget [expr {0.5 * [get_property [get_clocks clk] period]}]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en test_mode}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

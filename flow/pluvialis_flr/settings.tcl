@@ -1,0 +1,26 @@
+# constraints
+set flow_sdc {constraints/pluvialis_flr.func.sdc constraints/pluvialis_flr.scan.sdc}
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# floorplan
+set core_utilization 0.55
+set core_aspect [expr {3.0 / 4.0}]
+set core_margin 1.08
+set row_channel 10.8
+set tag_band_width 20.0
+set macro_halo 2.0
+set tap_distance 25
+
+# pins
+set pin_layers {M5 M7}
+set west_pin_layers {M6}
+
+# scan chains and their clocks
+set scan_chain_clocks {{0 clk} {1 clk} {2 clk} {3 apb_clk}}
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# placement
+set place_density 0.65

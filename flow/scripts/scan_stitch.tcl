@@ -1,0 +1,169 @@
+# Chains are stitched by location once the cells have places. SDFH has only
+# QN, so every stage inverts. A chain never mixes clock domains and never
+# ends on the first stage of a synchronizer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# port behind the clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match *dbBTerm $driver]} {
+      return [$driver getName]
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# scan flops by clock domain
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend flops [clock_root [$inst findITerm CLK]] $inst
+  }
+}
+
+# clock domains of the registers within a few gates ahead of a net
+proc source_clocks {net depth} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [string match *dbBTerm $driver]} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential]} {
+    set clock_pin [$inst findITerm CLK]
+    return [expr {$clock_pin eq "NULL" ? {} : [list [clock_root $clock_pin]]}]
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  set clocks {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend clocks {*}[source_clocks [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+# first stages of synchronizers: D fed from a register of another domain
+set first_stages {}
+dict for {clock members} $flops {
+  foreach inst $members {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [lsearch -all -inline -not -exact [source_clocks $net 3] $clock]]} {
+      lappend first_stages [$inst getName]
+    }
+  }
+}
+puts "synchronizer first stages: [llength $first_stages]"
+
+# Chains of one domain split the domain's flops into slabs by x, each
+# walked in bands of rows, alternating direction.
+set band [expr {5.0 * $dbu}]
+set chains {}
+foreach clock [lsort -unique [lmap chain $scan_chain_clocks {lindex $chain 1}]] {
+  if {![dict exists $flops $clock]} {
+    error "no scan flops clocked from $clock"
+  }
+  set indices [lmap chain $scan_chain_clocks {
+    expr {[lindex $chain 1] eq $clock ? [lindex $chain 0] : [continue]}
+  }]
+  set members [lsort -integer -index 1 [lmap inst [dict get $flops $clock] {
+    list $inst {*}[$inst getLocation]
+  }]]
+  set count [llength $members]
+  set slabs [llength $indices]
+  set slab 0
+  foreach index $indices {
+    set first [expr {$slab * $count / $slabs}]
+    set last [expr {($slab + 1) * $count / $slabs - 1}]
+    set keyed [lmap entry [lrange $members $first $last] {
+      lassign $entry inst x y
+      set row [expr {int($y / $band)}]
+      list $inst $row [expr {$row % 2 ? -$x : $x}]
+    }]
+    set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+    for {set turn 0} {$turn < [llength $ordered] && [[lindex $ordered end] getName] in $first_stages} {incr turn} {
+      set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+    }
+    dict set chains $index $ordered
+    incr slab
+  }
+}
+set unassigned [expr {[llength [concat {*}[dict values $flops]]] - [llength [concat {*}[dict values $chains]]]}]
+if {$unassigned != 0} {
+  error "$unassigned scan flops belong to no chain"
+}
+
+# stitch, scan_in through its port buffer if there is one
+dict for {index members} $chains {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$index"]
+    $scan_in connect $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set net [output_net [$iterm getInst] Y]
+    }
+  }
+  foreach inst $members {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [output_net $inst QN]
+  }
+
+  # scan_out left tied low in the netlist, or its port buffer
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set driver [expr {[$scan_out getNet] eq "NULL" ? "NULL" : [net_driver [$scan_out getNet]]}]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffer_input [[$driver getInst] findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $net
+  } else {
+    $scan_out disconnect
+    $scan_out connect $net
+  }
+  puts "scan chain $index: [llength $members] flops"
+}

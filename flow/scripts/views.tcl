@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] open.tcl]
+set corner $::env(FLOW_CORNERS)
+
+# The view is written without the port drivers, which write_timing_model
+# would count into every arc, so the SDC's set_driving_cell is skipped here.
+rename set_driving_cell skipped_set_driving_cell
+proc set_driving_cell {args} {}
+open_stage 3_3_detail.odb
+estimate_parasitics -placement
+
+file mkdir [file join $build_dir views]
+write_timing_model -library_name ${level}_$corner -cell_name $level \
+  [file join $build_dir views ${level}_$corner.lib]
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $build_dir views $level.lef]
+}

@@ -1,0 +1,143 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+LIVE_QUEUE_DEPTH ?= 12
+
+# flops map to DFFHQN, whose scan twin is SDFH
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+FLOW_STEPS := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_pdn 3_1_global 3_2_repair 3_3_detail
+STEP_SCRIPT_2_1_floorplan = flow/$(1)/floorplan.tcl
+STEP_SCRIPT_2_2_macros = flow/$(1)/macros.tcl
+STEP_SCRIPT_2_3_pins = flow/$(1)/pins.tcl
+STEP_SCRIPT_2_4_taps = flow/scripts/taps.tcl
+STEP_SCRIPT_2_5_pdn = flow/$(1)/pdn.tcl
+STEP_SCRIPT_3_1_global = flow/scripts/global_place.tcl
+STEP_SCRIPT_3_2_repair = flow/scripts/repair_design.tcl
+STEP_SCRIPT_3_3_detail = flow/scripts/detail_place.tcl
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+  RESULTS_DIR=$(CURDIR)/build/$(1)/orfs/results \
+  LOG_DIR=$(CURDIR)/build/$(1)/orfs/logs \
+  REPORTS_DIR=$(CURDIR)/build/$(1)/orfs/reports \
+  OBJECTS_DIR=$(CURDIR)/build/$(1)/orfs/objects \
+  DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+  LIVE_QUEUE_DEPTH=$(LIVE_QUEUE_DEPTH) \
+  NUM_CORES=$(FLOW_THREADS)
+
+# A stamp holds the hash of a step's inputs and is rewritten only when that
+# hash changes, so steps follow content rather than dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed inputs: $@"; fi
+endef
+
+define run_openroad
+	@mkdir -p build/$(1)/logs
+	set -o pipefail; set -a; . build/$(1)/flow.env; set +a; \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_DESIGN=$(1) $(4) \
+	  openroad -no_init -no_splash -exit $(2) 2>&1 | tee build/$(1)/logs/$(3).log
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# tool settings of a level, read from its ORFS configuration
+ORFS_PRINTS := TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS WC_NLDM_LIB_FILES \
+  BC_NLDM_LIB_FILES TC_NLDM_LIB_FILES PLATFORM_DIR PRIMARY_VT_TAG TAP_CELL_NAME
+
+define level_rules
+build/$(1)/stamps/config.hash: FORCE
+	$$(call content_stamp,flow/$(1)/config.mk,$(SYNTH_DONT_USE))
+
+build/$(1)/stamps/env.hash: build/$(1)/stamps/config.hash FORCE
+	$$(call content_stamp,build/$(1)/stamps/config.hash,$$(subst ','"'"',$$(ENV_EDIT_$(1))))
+
+build/$(1)/flow.env: build/$(1)/stamps/env.hash
+	$$(call orfs,$(1)) $$(addprefix print-,$(ORFS_PRINTS)) \
+	  | sed -n 's/^\([A-Z0-9_]*\): *\(.*\)$$$$/\1="\2"/p' \
+	  | sed -e 's/^ADDITIONAL_LEFS=/MACRO_LEFS=/' -e 's/^ADDITIONAL_LIBS=/MACRO_LIBS=/' \
+	    -e 's/^WC_NLDM_LIB_FILES=/SLOW_LIBS=/' -e 's/^BC_NLDM_LIB_FILES=/FAST_LIBS=/' \
+	    -e 's/^TC_NLDM_LIB_FILES=/TYPICAL_LIBS=/' $$(ENV_EDIT_$(1)) > $$@.new
+	mv $$@.new $$@
+
+build/$(1)/stamps/synth.hash: build/$(1)/stamps/config.hash $$(SYNTH_INPUTS_$(1)) FORCE
+	$$(call content_stamp,build/$(1)/stamps/config.hash $$(SYNTH_INPUTS_$(1)),LIVE_QUEUE_DEPTH=$$(LIVE_QUEUE_DEPTH))
+
+build/$(1)/synth.v: build/$(1)/stamps/synth.hash
+	$$(call orfs,$(1)) clean_synth
+	$$(call orfs,$(1)) synth
+	cp build/$(1)/orfs/results/1_2_yosys.v $$@
+
+build/$(1)/stamps/2_1_floorplan.hash: build/$(1)/stamps/synth.hash build/$(1)/flow.env $$(STEP_INPUTS_$(1)) FORCE
+	$$(call content_stamp,build/$(1)/stamps/synth.hash build/$(1)/flow.env $$(STEP_INPUTS_$(1)) flow/$(1)/floorplan.tcl)
+
+build/$(1)/2_1_floorplan.odb: build/$(1)/stamps/2_1_floorplan.hash build/$(1)/synth.v
+	$$(call run_openroad,$(1),flow/$(1)/floorplan.tcl,2_1_floorplan)
+
+synth-$(1): build/$(1)/synth.v
+floorplan-$(1): build/$(1)/2_5_pdn.odb
+place-$(1): build/$(1)/3_3_detail.odb
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+endef
+
+# one step after another, each stamp holding the one before it
+define step_rules
+build/$(1)/stamps/$(3).hash: build/$(1)/stamps/$(2).hash $$(call STEP_SCRIPT_$(3),$(1)) FORCE
+	$$(call content_stamp,build/$(1)/stamps/$(2).hash $$(call STEP_SCRIPT_$(3),$(1)))
+
+build/$(1)/$(3).odb: build/$(1)/stamps/$(3).hash build/$(1)/$(2).odb
+	$$(call run_openroad,$(1),$$(call STEP_SCRIPT_$(3),$(1)),$(3))
+endef
+
+chain_rules = $(foreach i,$(shell seq 2 $(words $(FLOW_STEPS))),\
+  $(eval $(call step_rules,$(1),$(word $(shell expr $(i) - 1),$(FLOW_STEPS)),$(word $(i),$(FLOW_STEPS)))))
+
+# slice
+SYNTH_INPUTS_ctx_slice = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv)) constraints/ctx_slice.func.sdc
+STEP_INPUTS_ctx_slice = flow/scripts/open.tcl flow/ctx_slice/settings.tcl flow/scripts/scan_swap.tcl \
+  flow/scripts/scan_stitch.tcl $(wildcard constraints/ctx_slice.*.sdc)
+
+$(eval $(call level_rules,ctx_slice))
+$(call chain_rules,ctx_slice)
+
+# slice views for the top, one corner a session
+SLICE_VIEWS := build/ctx_slice/views/ctx_slice.lef \
+  $(foreach corner,slow typical fast,build/ctx_slice/views/ctx_slice_$(corner).lib)
+
+build/ctx_slice/stamps/views.hash: build/ctx_slice/stamps/3_3_detail.hash flow/scripts/views.tcl FORCE
+	$(call content_stamp,build/ctx_slice/stamps/3_3_detail.hash flow/scripts/views.tcl)
+
+build/ctx_slice/views/ctx_slice.lef: build/ctx_slice/stamps/views.hash build/ctx_slice/3_3_detail.odb
+	$(call run_openroad,ctx_slice,flow/scripts/views.tcl,views_slow,FLOW_CORNERS=slow)
+	$(call run_openroad,ctx_slice,flow/scripts/views.tcl,views_typical,FLOW_CORNERS=typical)
+	$(call run_openroad,ctx_slice,flow/scripts/views.tcl,views_fast,FLOW_CORNERS=fast)
+
+$(filter %.lib,$(SLICE_VIEWS)): build/ctx_slice/views/ctx_slice.lef
+
+views-ctx_slice: $(SLICE_VIEWS)
+.PHONY: views-ctx_slice
+
+# top, with the slice from its views; each corner reads its own slice view
+ENV_EDIT_pluvialis_flr = -e 's| [^ ]*/ctx_slice_slow.lib||' \
+  -e 's@^\(\(SLOW\|TYPICAL\|FAST\)_LIBS\)="\(.*\)"$$@\1="\3 $(CURDIR)/build/ctx_slice/views/ctx_slice_\L\2\E.lib"@'
+SYNTH_INPUTS_pluvialis_flr = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
+  constraints/pluvialis_flr.func.sdc build/ctx_slice/views/ctx_slice.lef
+STEP_INPUTS_pluvialis_flr = flow/scripts/open.tcl flow/pluvialis_flr/settings.tcl flow/scripts/scan_swap.tcl \
+  flow/scripts/scan_stitch.tcl $(wildcard constraints/pluvialis_flr.*.sdc) build/ctx_slice/stamps/views.hash
+
+$(eval $(call level_rules,pluvialis_flr))
+$(call chain_rules,pluvialis_flr)
+
+# slice to global placement, held to its constraints and floorplan
+ci-place: build/ctx_slice/3_1_global.odb
+	$(call run_openroad,ctx_slice,flow/scripts/ci_place.tcl,ci_place_func,CHECK_MODE=func)
+	$(call run_openroad,ctx_slice,flow/scripts/ci_place.tcl,ci_place_shift,CHECK_MODE=shift)
+.PHONY: ci-place
+
+# placed databases held to the floorplan and scan targets, and the SLVT share
+check-place-%: build/%/3_3_detail.odb
+	CHECK_LEVEL=$* CHECK_DB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	scripts/slvt_share build/$*/synth.v build/$*/3_3_detail.v

@@ -9,17 +9,30 @@ export LIVE_QUEUE_DEPTH
 -include mk/flow.mk
 -include mk/scan.mk
 
-.PHONY: help ci ci-signoff ci-early signoff
+.PHONY: help ci place
 
 help:
 	@echo "make ci        checks run on every landing (README, Test)"
 	@echo "make sim       testbench runs on the RTL"
 	@echo "make model     Murphi models of the protocol and the slice pipeline"
-	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make place     both levels from a clean checkout through detailed placement, with their checks"
 
-# sign-off's function checks at both levels
-ci-signoff:
-	signoff run signoff/ctx_slice.toml --only lock,design,bench --out build/ci/ctx_slice
-	signoff run signoff/pluvialis_flr.toml --only lock,design,bench --out build/ci/pluvialis_flr
+# checks on every landing: sign-off's function checks at both levels, and the
+# flow of the slice through placement with the early sign-off of both levels
+ci:
+	$(MAKE) -j3 ci-function-ctx_slice ci-function-pluvialis_flr ci-flow
 
-ci: ci-signoff
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci/$*
+
+ci-flow:
+	$(MAKE) ci-place
+	signoff run signoff/ctx_slice.toml --early build/ctx_slice/3_1_global.odb
+	$(MAKE) check-place-ctx_slice
+	$(MAKE) synth-pluvialis_flr
+	signoff run signoff/pluvialis_flr.toml --early build/pluvialis_flr/synth.v
+
+.PHONY: ci-flow
+
+# every result that the flow makes so far, from a clean checkout
+place: place-ctx_slice views-ctx_slice check-place-ctx_slice place-pluvialis_flr check-place-pluvialis_flr

@@ -20,6 +20,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# functional mode holds scan shift off; the shift mode times the scan enable
+set_case_analysis 0 [get_ports scan_en]
+
 # Port budget. Every slice pin is one register away from the top's spine
 # registers. The longest top-side route over the four placements runs from
 # a spine register to the far end of a pin group: 53 um along the port edge,

@@ -29,6 +29,9 @@ set_load 5 [all_outputs]
 # functional mode holds the reset synchronizers' test bypass off
 set_case_analysis 0 [get_ports test_mode]
 
+# functional mode holds scan shift off; the shift mode times the scan enable
+set_case_analysis 0 [get_ports scan_en]
+
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_clk]
 

@@ -50,7 +50,8 @@
       "+test=flr_repeat +seed=8",
       "+test=resets +seed=9",
       "+test=apb +seed=10",
-      "+test=mixed +seed=11"
+      "+test=mixed +seed=11",
+      "+test=order +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,7 +5,7 @@ SIM_BENCH := tb/flr_ref_model.sv tb/pluvialis_flr_tb.sv
 SIM_MODELS := models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
 SIM_RAMS := $(SIM_DIR)/rams/fakeram7_2048x39.v $(SIM_DIR)/rams/fakeram_256x128.v $(SIM_DIR)/rams/fakeram_256x64.v
 SIM_PERIOD := 1.176
-SIM_RUNS := workload:1 latency:2 scrub_load:3 hazard:4 retry:5 backpressure:6 one_slice:7 flr_repeat:8 resets:9 apb:10 mixed:11
+SIM_RUNS := workload:1 latency:2 scrub_load:3 hazard:4 retry:5 backpressure:6 one_slice:7 flr_repeat:8 resets:9 apb:10 mixed:11 order:12
 SIM_FLAGS := --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --x-initial unique --top-module pluvialis_flr_tb
 
 .PHONY: sim sim-depth

@@ -25,3 +25,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds the scan enable and test mode low"
+
+# The slice's port budgets: half of the period on each side of a pin, counted from the mean
+# clock arrival, as derived in the constraints.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

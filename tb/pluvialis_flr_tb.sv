@@ -342,6 +342,16 @@ module pluvialis_flr_tb;
   int           apb_result_cycles [int];
   bit           poll_on = 1'b0;
   bit           poll_running = 1'b0;
+  bit           apb_back_to_back = 1'b0;
+
+  // order and burst monitors
+  bit           order_on = 1'b0;
+  logic [10:0]  flr_order [$];
+  logic [10:0]  done_order [$];
+  logic [10:0]  watch_func = '0;
+  bit           watch_on = 1'b0;
+  bit           watch_tags [logic [17:0]];
+  int           burst_left = 0;
 
   // random numbers
   function automatic longint unsigned random64();
@@ -448,6 +458,15 @@ module pluvialis_flr_tb;
       fail("qsc_ack_ready low outside reset");
   endfunction
 
+  // output valids low from the first edge of a core reset
+  function automatic void check_valids_in_reset();
+    if (cycle - reset_fall < (core_resets == 0 ? 2 : 1))
+      return;
+    if (ctx_rsp_valid || qsc_req_valid || flr_done_valid || dma_cpl_valid)
+      fail($sformatf("output valid high %0d cycles into reset (ctx_rsp %0d qsc_req %0d flr_done %0d dma_cpl %0d)",
+                     cycle - reset_fall, ctx_rsp_valid, qsc_req_valid, flr_done_valid, dma_cpl_valid));
+  endfunction
+
   // valid held until ready, payload stable, on every channel
   logic         previous_rsp_valid = 1'b0;
   logic         previous_rsp_ready = 1'b0;
@@ -532,6 +551,8 @@ module pluvialis_flr_tb;
       return;
     f = flr_done_func;
     dones++;
+    if (order_on)
+      done_order.push_back(f);
     done_edge[f] = cycle;
     model.flr_done(cycle, f);
     if (model.flr_open[f] != 0)
@@ -555,6 +576,8 @@ module pluvialis_flr_tb;
       return;
     f = ctx_req_func;
     requests++;
+    if (watch_on && f == watch_func && !ctx_req_write)
+      watch_tags[ctx_req_tag] = 1'b1;
     if (model.window[f]) begin
       window_accesses[f[1:0]]++;
       window_func_accesses[f]++;
@@ -575,13 +598,25 @@ module pluvialis_flr_tb;
     if (!flr_accepted)
       return;
     flrs++;
+    if (order_on)
+      flr_order.push_back(flr_req_func);
     model.flr_accept(cycle, flr_req_func);
   endfunction
 
   function automatic void observe_response();
     longint accepted;
+    if (burst_left > 0 && ctx_rsp_ready) begin
+      if (!ctx_rsp_valid) begin
+        fail($sformatf("ctx_rsp idle with ready high and %0d stored responses left", burst_left));
+        burst_left = 0;
+      end else begin
+        burst_left--;
+      end
+    end
     if (!(ctx_rsp_valid && ctx_rsp_ready))
       return;
+    if (watch_tags.exists(ctx_rsp_tag))
+      watch_tags.delete(ctx_rsp_tag);
     accepted = model.ctx_response(cycle, ctx_rsp_tag, ctx_rsp_data);
     if (accepted >= 0 && int'(cycle - accepted) > worst_latency)
       worst_latency = int'(cycle - accepted);
@@ -836,6 +871,7 @@ module pluvialis_flr_tb;
       if (core_up)
         environment_reset();
       check_readies();
+      check_valids_in_reset();
       if (preload) begin
         drive_request();
         drive_flr();
@@ -1013,6 +1049,21 @@ module pluvialis_flr_tb;
             apb_state = APB_IDLE;
             psel_q <= 1'b0;
             penable_q <= 1'b0;
+            // next setup phase straight after pready, with psel kept high
+            if (apb_back_to_back && apb_commands.size() != 0) begin
+              apb_current = apb_commands.pop_front();
+              apb_state = APB_SETUP;
+              apb_started++;
+              apb_start_cycle = apb_cycle;
+              apb_start_time = $realtime;
+              apb_core_low = !rst_n;
+              apb_core_walk = rst_n && core_walk($realtime);
+              apb_orphan = 1'b0;
+              psel_q <= 1'b1;
+              pwrite_q <= apb_current.write;
+              paddr_q <= apb_current.address;
+              pwdata_q <= apb_current.data;
+            end
           end else if (apb_core_low && apb_cycle - apb_start_cycle > APB_RESET_BOUND + 1) begin
             model.mismatch($sformatf("APB %03h during core reset not ended within %0d cycles",
                                      apb_current.address, APB_RESET_BOUND));
@@ -1266,6 +1317,10 @@ module pluvialis_flr_tb;
     @(posedge clk);
     #(clk_period * (0.15 + 0.6 * real'(random_below(100)) / 100.0));
     rst_n = 1'b0;
+    // input readies fall at once, before the next clock edge
+    #(clk_period * 0.05);
+    if (ready_any())
+      fail("input ready still high after rst_n was asserted, before the next clk edge");
     repeat (length) @(posedge clk);
     #(clk_period * 0.3);
     rst_n = 1'b1;
@@ -2004,6 +2059,177 @@ module pluvialis_flr_tb;
     wait (!poll_running);
   endtask
 
+  // dones of eight FLRs that share a pass, in acceptance order
+  task automatic order_dones(int s);
+    logic [10:0] f;
+    ack_delay_min = 2;
+    ack_delay_max = 2;
+    flr_order.delete();
+    done_order.delete();
+    order_on = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      f = make_func(s, k % 2, 'h90 + 3 * k + s);
+      reserved[f] = 1'b1;
+      flr_directed.push_back(f);
+    end
+    wait_idle(32, 4000);
+    order_on = 1'b0;
+    ack_delay_min = 2;
+    ack_delay_max = 40;
+    if (done_order.size() != 8 || done_order != flr_order)
+      fail($sformatf("slice %0d: dones %p for FLRs accepted as %p", s, done_order, flr_order));
+  endtask
+
+  // more held accesses than retry credits, so the port must wait for the pass end
+  task automatic order_retry_full(int s);
+    logic [10:0] f;
+    int slot;
+    bit seen;
+    f = make_func(s, random_below(2), 'h60 + s);
+    reserved[f] = 1'b1;
+    write_rows(f);
+    wait_reads(200);
+    ack_hold[f] = 1'b1;
+    flr_directed.push_back(f);
+    wait_quiesce(f, 1000);
+    slot_of(f, -1, slot);
+    ack_hold[f] = 1'b0;
+    wait_phase(slot, 7, 3000, seen);
+    for (int k = 0; k < 16; k++)
+      if (k % 2 == 0)
+        write_row(k % 3, f, random_data(), cycle);
+      else
+        read_row(k % 3, f, cycle);
+    wait_done(f, model.done_total[f] + 1, 4000);
+    wait_reads(1000);
+    wait_idle(32, 3000);
+    read_rows(f);
+    wait_reads(300);
+  endtask
+
+  // one bank at full rate on three rows while a pass walks it
+  task automatic order_loaded_pass(int s);
+    logic [10:0] f;
+    logic [31:0] data;
+    int bank;
+    int slot;
+    bit seen;
+    bit error;
+    longint start;
+    bank = (s + 1) % 6;
+    f = make_func(s, 1 - bank % 2, 'hc0 + s);
+    reserved[f] = 1'b1;
+    for (int r = 0; r < 3; r++)
+      ctx_pool.push_back(make_func(s, bank % 2, 'h10 + 5 * s + r));
+    ctx_table = bank / 2;
+    ctx_random = 1'b1;
+    wait_cycles(100);
+    watch_func = f;
+    watch_on = 1'b1;
+    ack_hold[f] = 1'b1;
+    flr_directed.push_back(f);
+    wait_quiesce(f, 1000);
+    slot_of(f, -1, slot);
+    ack_hold[f] = 1'b0;
+    wait_phase(slot, 7, 3000, seen);
+    write_row(0, f, random_data(), cycle);
+    read_row(1, f, cycle);
+    read_row(0, f, cycle);
+    wait_done(f, model.done_total[f] + 1, 4000);
+
+    // Entries released at the pass end must not starve behind a live queue that the load keeps full.
+    start = cycle;
+    while (watch_tags.size() != 0 && cycle - start < PASS_LIMIT)
+      @(cycle_done);
+    if (watch_tags.size() != 0)
+      fail($sformatf("slice %0d: %0d held reads of func %0h unanswered %0d cycles after its done under load",
+                     s, watch_tags.size(), f, PASS_LIMIT));
+    watch_on = 1'b0;
+    watch_tags.delete();
+    drain();
+    apb_read(12'(12'h060 + 4 * s), data, error);
+    model.register_check(12'(12'h060 + 4 * s), data, error);
+    if (int'(data) > PASS_LIMIT)
+      fail($sformatf("slice %0d: loaded scrub pass of %0d cycles, limit %0d", s, data, PASS_LIMIT));
+    read_rows(f);
+    wait_reads(300);
+  endtask
+
+  // responses stored behind a stalled port leave at one per cycle
+  task automatic order_burst();
+    for (int s = 0; s < 4; s++)
+      for (int r = 0; r < 2; r++)
+        ctx_pool.push_back(make_func(s, r, 'h20 + r));
+    ctx_write_permille = 200;
+    ctx_random = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      rsp_ready_permille = 0;
+      wait_cycles(150);
+      ctx_random = 1'b0;
+      wait_directed();
+      wait_cycles(40);
+      burst_left = model.reads_pending();
+      rsp_ready_permille = 1000;
+      wait_reads(500);
+      if (burst_left != 0)
+        fail($sformatf("burst ended with %0d responses not seen", burst_left));
+      burst_left = 0;
+      ctx_random = 1'b1;
+    end
+    stop_traffic();
+    ctx_write_permille = 500;
+    wait_idle(32, 3000);
+  endtask
+
+  // back-to-back APB transfers with no idle cycle between them
+  task automatic order_apb();
+    logic [11:0] addresses [$];
+    int ids [$];
+    addresses = '{12'h040, 12'h044, 12'h048, 12'h050, 12'h000, 12'h020, 12'h03c, 12'h060, 12'h07c, 12'h004};
+    apb_back_to_back = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      ids.delete();
+      foreach (addresses[i])
+        ids.push_back(apb_issue(1'b0, addresses[i], 32'd0));
+      apb_wait(ids[ids.size() - 1]);
+      foreach (addresses[i])
+        model.register_check(addresses[i], apb_result_data[ids[i]], apb_result_error[ids[i]]);
+    end
+    apb_back_to_back = 1'b0;
+  endtask
+
+  // core reset while responses wait on a stalled port, so ctx_rsp_valid must fall at the first edge
+  task automatic order_reset();
+    for (int s = 0; s < 4; s++)
+      ctx_pool.push_back(make_func(s, 0, 'h28));
+    ctx_random = 1'b1;
+    rsp_ready_permille = 0;
+    wait_cycles(150);
+    if (!ctx_rsp_valid)
+      fail("no response waiting before the core reset");
+    fork
+      core_reset(8);
+    join_none
+    wait (!rst_n);
+    wait (rst_n);
+    stop_traffic();
+    rsp_ready_permille = 1000;
+    wait_core_ready();
+  endtask
+
+  task automatic test_order();
+    order_apb();
+    order_burst();
+    for (int s = 0; s < 4; s++)
+      order_dones(s);
+    for (int s = 0; s < 4; s++)
+      order_retry_full(s);
+    for (int s = 0; s < 4; s++)
+      order_loaded_pass(s);
+    order_apb();
+    order_reset();
+  endtask
+
   // register map, W1C, pslverr and error bits
   task automatic test_apb();
     logic [10:0] f;
@@ -2191,6 +2417,7 @@ module pluvialis_flr_tb;
       "resets": test_resets();
       "apb": test_apb();
       "mixed": test_mixed();
+      "order": test_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -159,11 +159,25 @@ dict for {index members} $chains {
   set driver [expr {[$scan_out getNet] eq "NULL" ? "NULL" : [net_driver [$scan_out getNet]]}]
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set buffer_input [[$driver getInst] findITerm A]
+    set old_net [$buffer_input getNet]
     $buffer_input disconnect
     $buffer_input connect $net
   } else {
+    set old_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
+  }
+
+  # the tie cell that held the output low would otherwise stay on a net named after the port
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    foreach iterm [$old_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
   }
   puts "scan chain $index: [llength $members] flops"
 }

@@ -82,6 +82,7 @@ module dma_tracker #(
   logic        fetch_last_q;
   logic        fetch_older_q;
   logic [63:0] fetch_row;
+  logic [15:0] fetch_lane;
   logic        modify_valid_q;
   logic        modify_cpl_q;
   logic        modify_probe_q;
@@ -269,6 +270,16 @@ module dma_tracker #(
   assign cpl_queue = out_data_q[27:0];
   assign dropped = out_valid_q & out_drop_q;
 
+  // lane of the fetched row
+  always_comb begin
+    case (fetch_func_q[1:0])
+      2'd0: fetch_lane = fetch_row[15:0];
+      2'd1: fetch_lane = fetch_row[31:16];
+      2'd2: fetch_lane = fetch_row[47:32];
+      default: fetch_lane = fetch_row[63:48];
+    endcase
+  end
+
   // modify stage: count and write back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,7 +295,7 @@ module dma_tracker #(
 
   always_ff @(posedge clk) begin
     modify_func_q <= fetch_func_q;
-    modify_count_q <= fetch_row[16 * fetch_func_q[1:0] +: 16];
+    modify_count_q <= fetch_lane;
     modify_last_q <= fetch_last_q;
     modify_older_q <= fetch_older_q;
   end
@@ -326,8 +337,12 @@ module dma_tracker #(
       count_write[modify_func_q[10:9]] = modify_valid_q & ~modify_probe_q;
       count_write_addr = modify_func_q[8:2];
       count_write_data = {4{count_new}};
-      count_write_mask = 64'd0;
-      count_write_mask[16 * modify_func_q[1:0] +: 16] = 16'hffff;
+      case (modify_func_q[1:0])
+        2'd0: count_write_mask = 64'h0000_0000_0000_ffff;
+        2'd1: count_write_mask = 64'h0000_0000_ffff_0000;
+        2'd2: count_write_mask = 64'h0000_ffff_0000_0000;
+        default: count_write_mask = 64'hffff_0000_0000_0000;
+      endcase
     end
   end
 

@@ -68,6 +68,8 @@ module pluvialis_flr #(
   logic         init_done;
 
   logic         ctx_ready;
+  logic         north_rst_n;
+  logic         west_rst_n;
   logic         flr_ready;
   logic         ack_ready;
   logic         evt_ready;
@@ -157,10 +159,26 @@ module pluvialis_flr #(
 
   // Input readies also fall with the asynchronous reset, so no transfer is
   // taken in the cycle in which the reset is asserted.
-  assign ctx_req_ready = ctx_ready & core_rst_n;
-  assign flr_req_ready = flr_ready & core_rst_n;
-  assign qsc_ack_ready = ack_ready & core_rst_n;
-  assign dma_evt_ready = evt_ready & core_rst_n;
+  // Each edge's readies are gated by a reset synchronizer of their own, placed at those pins,
+  // because the gate after the core's synchronizer is a path across the die.
+  reset_sync u_north_reset (
+    .clk      (clk),
+    .rst_in_n (rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(north_rst_n)
+  );
+
+  reset_sync u_west_reset (
+    .clk      (clk),
+    .rst_in_n (rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(west_rst_n)
+  );
+
+  assign ctx_req_ready = ctx_ready & north_rst_n;
+  assign qsc_ack_ready = ack_ready & north_rst_n;
+  assign flr_req_ready = flr_ready & west_rst_n;
+  assign dma_evt_ready = evt_ready & west_rst_n;
 
   // context request path
   ctx_router #(

@@ -1,0 +1,3 @@
+# write a level's DEF for the layout picture
+read_db $::env(PICTURE_DB)
+write_def $::env(PICTURE_DEF)

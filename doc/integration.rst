@@ -110,11 +110,13 @@ Partition pins and budgets
 
 Every ``ctx_slice`` pin is on the edge that faces the spine, grouped in the half of that edge nearest the
 channel between the slice rows. From that end the order is: responses, credits, statistics and scrub
-dones, then clock, reset and test pins, then scrub requests and the requests. Pins alternate between M4
-and M6. One pin assignment serves all four placements, mirrored where the floorplan mirrors (MY, MX, R180).
+dones, then clock, reset and test pins, then scrub requests and the requests. All pins are on M4, whose tracks stay
+aligned when the top mirrors the slice about the x axis. One pin assignment serves all four placements, mirrored where the floorplan mirrors (MY, MX, R180).
 
 The budget of each slice pin is derived from the longest top-level route to that pin in any of the four
-placements. The flow fills the table below at each hand-off.
+placements. Each slice pin has half of the period (588 ps) on the top's side, counted from the mean clock
+arrival, and the slice keeps the rest. The table gives the top-side arrival measured on the placed top
+with ideal clocks. Figures for pins not yet measured are left open.
 
 .. list-table::
    :header-rows: 1
@@ -127,39 +129,39 @@ placements. The flow fills the table below at each hand-off.
      - Placement of the longest route
    * - ``req_*``
      - in
-     - to be set by the flow
-     - to be set by the flow
-     - to be set by the flow
+     - 588 ps
+     - 421 ps arrival (``u_router`` spine register to ``req_data``)
+     - slice 2 (R180), run P5
    * - ``scrub_req_*``
      - in
-     - to be set by the flow
-     - to be set by the flow
-     - to be set by the flow
+     - 588 ps
+     - not measured yet
+     - not measured yet
    * - ``rst_n``
      - in
-     - to be set by the flow
-     - to be set by the flow
-     - to be set by the flow
+     - 588 ps
+     - not measured yet
+     - not measured yet
    * - ``crd_*``
      - out
-     - to be set by the flow
-     - to be set by the flow
-     - to be set by the flow
+     - 588 ps
+     - not measured yet
+     - not measured yet
    * - ``rsp_*``
      - out
-     - to be set by the flow
-     - to be set by the flow
-     - to be set by the flow
+     - 588 ps
+     - not measured yet
+     - not measured yet
    * - ``scrub_done_*``
      - out
-     - to be set by the flow
-     - to be set by the flow
-     - to be set by the flow
+     - 588 ps
+     - not measured yet
+     - not measured yet
    * - ``stat_*``
      - out
-     - to be set by the flow
-     - to be set by the flow
-     - to be set by the flow
+     - 588 ps
+     - not measured yet
+     - not measured yet
 
 Every slice input is registered at its pin and every output is driven from a register, so each budget
 covers one wire segment and the boundary buffers.

@@ -730,34 +730,8 @@ testbench.
 Implementation status
 =====================
 
-Measured results are entered here from the sign-off runs, against the targets of the statement of work,
-section 3.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Target
-     - Limit
-     - Measured
-   * - setup and hold, both levels, flat
-     - met at SS and FF with OCV
-     - not yet measured
-   * - idle read latency
-     - 9 cycles
-     - not yet measured
-   * - sustained live accesses
-     - 990 per 1,000 cycles
-     - not yet measured
-   * - worst scrub pass
-     - 1,024 cycles
-     - not yet measured
-   * - static IR drop
-     - 2% top, 1% slice
-     - not yet measured
-   * - SLVT share
-     - 25% per level
-     - not yet measured
-   * - slice utilization
-     - 53%
-     - not yet measured
+The design is not signed off. Both levels have been taken through detailed placement at
+``LIVE_QUEUE_DEPTH`` = 12, and the testbench, the models and the early sign-off checks pass. Clock trees,
+routing, extraction, power, IR drop, DRC and LVS have not been run. The measured figures, each with the
+run and commit that made it, are kept in the README's table of targets, and the runs are recorded in
+runs/. The RTL is not frozen.

@@ -40,9 +40,15 @@ $(SIM_DIR)/depth/pluvialis_flr_tb.sv: tb/pluvialis_flr_tb.sv
 	    -e 's/^  pluvialis_flr dut (/  pluvialis_flr #(.LIVE_QUEUE_DEPTH(LIVE_QUEUE_DEPTH)) dut (/' $< > $@
 	grep -q 'LIVE_QUEUE_DEPTH(LIVE_QUEUE_DEPTH)' $@
 
-$(SIM_DIR)/depth%/Vpluvialis_flr_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_RAMS) $(SIM_DIR)/depth/pluvialis_flr_tb.sv
+# the slice takes no override from the top, so each depth gets a copy with its own default
+$(SIM_DIR)/depth%/ctx_slice.sv: rtl/slice/ctx_slice.sv
 	mkdir -p $(@D)
-	verilator $(SIM_FLAGS) -GLIVE_QUEUE_DEPTH=$* -Mdir $(@D) $(SIM_RTL) $(SIM_MODELS) $(SIM_RAMS) \
+	sed -e 's/parameter int LIVE_QUEUE_DEPTH = [0-9]*/parameter int LIVE_QUEUE_DEPTH = $*/' $< > $@
+	grep -q 'LIVE_QUEUE_DEPTH = $*$$' $@
+
+$(SIM_DIR)/depth%/Vpluvialis_flr_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_RAMS) $(SIM_DIR)/depth/pluvialis_flr_tb.sv $(SIM_DIR)/depth%/ctx_slice.sv
+	mkdir -p $(@D)
+	verilator $(SIM_FLAGS) -GLIVE_QUEUE_DEPTH=$* -Mdir $(@D) $(filter-out rtl/slice/ctx_slice.sv,$(SIM_RTL)) $(@D)/ctx_slice.sv $(SIM_MODELS) $(SIM_RAMS) \
 	  tb/flr_ref_model.sv $(SIM_DIR)/depth/pluvialis_flr_tb.sv > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; exit 1)
 
 sim-depth: $(SIM_DIR)/depth4/Vpluvialis_flr_tb $(SIM_DIR)/depth12/Vpluvialis_flr_tb
@@ -55,3 +61,5 @@ sim-depth: $(SIM_DIR)/depth4/Vpluvialis_flr_tb $(SIM_DIR)/depth12/Vpluvialis_flr
 	  printf 'LIVE_QUEUE_DEPTH %-3s %-11s %s\n' $$depth "$$result" "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	exit $$failed
+
+.PRECIOUS: $(SIM_DIR)/depth%/ctx_slice.sv

@@ -43,3 +43,11 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# memories of the rest of the RTL, which the top's bench simulates around the slice
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]

@@ -212,9 +212,9 @@ module pluvialis_flr #(
   );
 
   // context slices
-  ctx_slice #(
-    .LIVE_QUEUE_DEPTH(LIVE_QUEUE_DEPTH)
-  ) u_slice0 (
+  // The hardened slice is instantiated without a parameter override, so its own default
+  // LIVE_QUEUE_DEPTH must equal this level's.
+  ctx_slice u_slice0 (
     .clk             (clk),
     .rst_n           (slice_rst_q[1]),
     .scan_en         (scan_en),
@@ -241,9 +241,7 @@ module pluvialis_flr #(
     .stat_pass_cycles(stat_pass_cycles[0])
   );
 
-  ctx_slice #(
-    .LIVE_QUEUE_DEPTH(LIVE_QUEUE_DEPTH)
-  ) u_slice1 (
+  ctx_slice u_slice1 (
     .clk             (clk),
     .rst_n           (slice_rst_q[1]),
     .scan_en         (scan_en),
@@ -270,9 +268,7 @@ module pluvialis_flr #(
     .stat_pass_cycles(stat_pass_cycles[1])
   );
 
-  ctx_slice #(
-    .LIVE_QUEUE_DEPTH(LIVE_QUEUE_DEPTH)
-  ) u_slice2 (
+  ctx_slice u_slice2 (
     .clk             (clk),
     .rst_n           (slice_rst_q[1]),
     .scan_en         (scan_en),
@@ -299,9 +295,7 @@ module pluvialis_flr #(
     .stat_pass_cycles(stat_pass_cycles[2])
   );
 
-  ctx_slice #(
-    .LIVE_QUEUE_DEPTH(LIVE_QUEUE_DEPTH)
-  ) u_slice3 (
+  ctx_slice u_slice3 (
     .clk             (clk),
     .rst_n           (slice_rst_q[1]),
     .scan_en         (scan_en),

@@ -353,6 +353,15 @@ module pluvialis_flr_tb;
   bit           watch_tags [logic [17:0]];
   int           burst_left = 0;
 
+  // one row streamed across its pass end
+  bit           chain_on = 1'b0;
+  logic [10:0]  chain_func = '0;
+  logic [1:0]   chain_table = '0;
+  bit           chain_written = 1'b0;
+  logic [127:0] chain_data = '0;
+  logic [127:0] chain_expect [logic [17:0]];
+  longint       chain_others [logic [17:0]];
+
   // random numbers
   function automatic longint unsigned random64();
     rng ^= rng << 13;
@@ -578,6 +587,17 @@ module pluvialis_flr_tb;
     requests++;
     if (watch_on && f == watch_func && !ctx_req_write)
       watch_tags[ctx_req_tag] = 1'b1;
+    if (chain_on && f == chain_func && ctx_req_table == chain_table) begin
+      model.retry_upper++;
+      if (ctx_req_write) begin
+        chain_data = model.stored(ctx_req_table, ctx_req_wdata);
+        chain_written = 1'b1;
+      end else if (chain_written) begin
+        chain_expect[ctx_req_tag] = chain_data;
+      end
+    end else if (chain_on && f[1:0] == chain_func[1:0] && !ctx_req_write) begin
+      chain_others[ctx_req_tag] = cycle;
+    end
     if (model.window[f]) begin
       window_accesses[f[1:0]]++;
       window_func_accesses[f]++;
@@ -617,6 +637,14 @@ module pluvialis_flr_tb;
       return;
     if (watch_tags.exists(ctx_rsp_tag))
       watch_tags.delete(ctx_rsp_tag);
+    if (chain_expect.exists(ctx_rsp_tag)) begin
+      if (ctx_rsp_data != chain_expect[ctx_rsp_tag])
+        fail($sformatf("held stream of func %0h table %0d: read tag %0h returned %h, last write before it %h",
+                       chain_func, chain_table, ctx_rsp_tag, ctx_rsp_data, chain_expect[ctx_rsp_tag]));
+      chain_expect.delete(ctx_rsp_tag);
+    end
+    if (chain_others.exists(ctx_rsp_tag))
+      chain_others.delete(ctx_rsp_tag);
     accepted = model.ctx_response(cycle, ctx_rsp_tag, ctx_rsp_data);
     if (accepted >= 0 && int'(cycle - accepted) > worst_latency)
       worst_latency = int'(cycle - accepted);
@@ -2217,6 +2245,101 @@ module pluvialis_flr_tb;
     wait_core_ready();
   endtask
 
+
+  // A stream to one row of a loaded bank runs from the scrub request across the pass end. Every read of
+  // the stream must return the write before it, and the queue behind the released stream must move.
+  task automatic order_chain(int s, int fillers);
+    logic [10:0] f;
+    logic [10:0] held [$];
+    int bank;
+    int slot;
+    int oldest;
+    bit seen;
+    bit stream_done;
+    longint start;
+    longint ended;
+    bank = (2 * s + fillers) % 6;
+    f = make_func(s, bank % 2, 'h90 + 3 * s);
+    reserved[f] = 1'b1;
+
+    // earlier slots taken by FLRs that wait for their acknowledgement
+    for (int k = 0; k < fillers; k++) begin
+      held.push_back(make_func((s + 1) % 4, k % 2, 'h40 + k));
+      reserved[held[k]] = 1'b1;
+      ack_hold[held[k]] = 1'b1;
+      flr_directed.push_back(held[k]);
+      wait_quiesce(held[k], 1000);
+    end
+
+    for (int r = 0; r < 3; r++)
+      ctx_pool.push_back(make_func(s, bank % 2, 'h20 + 5 * s + r));
+    ctx_table = bank / 2;
+    ctx_random = 1'b1;
+    wait_cycles(50);
+    ack_hold[f] = 1'b1;
+    flr_directed.push_back(f);
+    wait_quiesce(f, 1000);
+    slot_of(f, -1, slot);
+    if (slot != fillers)
+      $display("NOTE order: func %0h in slot %0d, %0d earlier slots held", f, slot, fillers);
+    ack_hold[f] = 1'b0;
+    wait_phase(slot, 7, 3000, seen);
+    wait_cycles(8);
+    chain_func = f;
+    chain_table = 2'(bank / 2);
+    chain_written = 1'b0;
+    chain_on = 1'b1;
+
+    // interleaved with the load until the done, then back to back
+    start = cycle;
+    ended = -1;
+    stream_done = 1'b0;
+    while (!stream_done) begin
+      if (ended < 0 && model.done_total[f] != 0 && done_edge[f] >= start)
+        ended = cycle;
+      if (ctx_directed.size() == 0) begin
+        if (ended < 0) begin
+          write_row(bank / 2, f, random_data(), cycle + 2);
+          read_row(bank / 2, f, cycle + 4);
+        end else begin
+          write_row(bank / 2, f, random_data(), cycle);
+          read_row(bank / 2, f, cycle);
+        end
+      end
+      @(cycle_done);
+      oldest = 0;
+      foreach (chain_others[tag])
+        if (int'(cycle - chain_others[tag]) > oldest)
+          oldest = int'(cycle - chain_others[tag]);
+      if (oldest > 300) begin
+        fail($sformatf("slice %0d: read of another func queued %0d cycles behind the stream of func %0h",
+                       s, oldest, f));
+        stream_done = 1'b1;
+      end
+      if (ended >= 0 && cycle - ended >= 400)
+        stream_done = 1'b1;
+      if (cycle - start > 6000) begin
+        fail($sformatf("slice %0d: no done for func %0h while streaming", s, f));
+        stream_done = 1'b1;
+      end
+    end
+    ctx_directed.delete();
+    wait_directed();
+
+    foreach (held[k])
+      ack_hold[held[k]] = 1'b0;
+    drain();
+    chain_on = 1'b0;
+    if (chain_expect.size() != 0)
+      fail($sformatf("slice %0d: %0d reads of the stream unanswered", s, chain_expect.size()));
+    chain_expect.delete();
+    chain_others.delete();
+    foreach (held[k])
+      reserved[held[k]] = 1'b0;
+    read_rows(f);
+    wait_reads(300);
+  endtask
+
   task automatic test_order();
     order_apb();
     order_burst();
@@ -2226,6 +2349,10 @@ module pluvialis_flr_tb;
       order_retry_full(s);
     for (int s = 0; s < 4; s++)
       order_loaded_pass(s);
+    order_chain(0, 5);
+    order_chain(1, 6);
+    order_chain(2, 0);
+    order_chain(3, 2);
     order_apb();
     order_reset();
   endtask

@@ -74,9 +74,11 @@ Documents: `doc/plan.rst` (the specification with its floorplan and clocking), `
   full `signoff run` has therefore not been made at either level, and the RTL is not frozen.
 - The slice views that the top reads come from the placed slice before its clock tree, so the top's view
   of slice output arrivals is early.
-- Mutants at the slice level miss sign-off's bar: 23 of 30 caught in the general draw, against 26
-  needed (listed in `signoff/pending`). The survivors sit in the retry-buffer hazard match, the release by
-  owner, the retry and queue issue turns, a walk refusal counter and a live queue clock gate.
+- Mutants at the slice level miss sign-off's bar: 24 of 30 caught in the general draw, against 26
+  needed, and 18 of 20 in the control draw (listed in `signoff/pending`). The survivors without a test sit
+  in the retry-buffer hazard match, the release by owner and the done-report order. Three more change only
+  what the specification leaves free: which stored source issues first, the first walk refusal of a pass,
+  and the capture edge of an idle queue entry's clock gate.
 - Mutants at the top: sign-off's bar passes with five survivors. Four are believed invisible at the ports
   under the specification (the round-robin pointer of the return arbiter, whose order is free; bit 26 of
   an event counter, which needs 2^26 events; an error flag whose difference needs a reset shorter than its

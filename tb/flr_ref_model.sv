@@ -57,6 +57,8 @@ module flr_ref_model;
   longint last_on [FUNCTIONS];
   longint last_off [FUNCTIONS];
   longint last_done [FUNCTIONS];
+  bit     held [FUNCTIONS];
+  bit     row_exact [ROWS];
 
   // tag table
   bit          tag_known [TAGS];
@@ -133,8 +135,10 @@ module flr_ref_model;
         end
         row_since_first[i] = 1'b0;
         row_since_last[i] = 1'b0;
+        row_exact[i] = 1'b0;
       end
       flr_open[f] = 0;
+      held[f] = 1'b0;
       window[f] = 1'b0;
       quiesce_open[f] = 0;
       inflight[f] = 0;
@@ -178,6 +182,8 @@ module flr_ref_model;
         row_since_first[i] = 1'b1;
         row_since_last[i] = 1'b1;
       end
+      if (held[func])
+        row_exact[i] = 1'b1;
       return;
     end
     if (reads.exists(int'(tag)))
@@ -195,7 +201,7 @@ module flr_ref_model;
         e.value[e.count] = row_value[i][k];
         e.count++;
       end
-      if (window[func]) begin
+      if (window[func] && !held[func]) begin
         e.value[e.count] = '0;
         e.count++;
       end
@@ -258,6 +264,8 @@ module flr_ref_model;
 
   // FLR and quiesce
   function automatic void flr_accept(longint cycle, logic [10:0] func);
+    if (held[func])
+      release_held(func);
     flr_count++;
     flr_open_total++;
     if (flr_open[func] == 0)
@@ -292,6 +300,32 @@ module flr_ref_model;
     return 1'b1;
   endfunction
 
+  // Accesses that follow the scrub request into the slice are held until the pass ends, so their reads
+  // see the scrubbed row and their writes survive. An earlier write after the acknowledgement may survive too.
+  function automatic void scrub_sent(logic [10:0] func);
+    if (flr_open[func] != 1 || !window[func] || held[func])
+      return;
+    held[func] = 1'b1;
+    for (int t = 0; t < TABLES; t++) begin
+      int i;
+      i = t * FUNCTIONS + int'(func);
+      row_any[i] = 1'b0;
+      row_count[i] = 1;
+      row_value[i][0] = '0;
+      row_exact[i] = 1'b0;
+      if (row_since_last[i]) begin
+        row_value[i][1] = row_latest[i];
+        row_count[i] = 2;
+      end
+    end
+  endfunction
+
+  function automatic void release_held(logic [10:0] func);
+    held[func] = 1'b0;
+    for (int t = 0; t < TABLES; t++)
+      row_exact[t * FUNCTIONS + int'(func)] = 1'b0;
+  endfunction
+
   // A done leaves the values that a scrub after the first acknowledgement of the window allows.
   // The last done follows a whole pass after the latest acknowledgement, so it allows fewer.
   function automatic void flr_done(longint cycle, logic [10:0] func);
@@ -320,7 +354,9 @@ module flr_ref_model;
       row_any[i] = 1'b0;
       row_count[i] = 1;
       row_value[i][0] = '0;
-      if (keep) begin
+      if (last && row_exact[i]) begin
+        row_value[i][0] = row_latest[i];
+      end else if (keep) begin
         row_value[i][1] = row_latest[i];
         row_count[i] = 2;
       end
@@ -333,6 +369,7 @@ module flr_ref_model;
       window[func] = 1'b0;
       last_off[func] = cycle;
     end
+    release_held(func);
   endfunction
 
   // DMA tag port

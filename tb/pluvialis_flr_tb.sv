@@ -15,6 +15,8 @@ module pluvialis_flr_tb;
   localparam longint APB_TIMEOUT = 32;
   localparam longint APB_RESET_BOUND = 8;
   localparam longint STALL_LIMIT = 20000;
+  localparam longint HAZARD_PASS_GAP = 258;
+  localparam longint HAZARD_WRITE_OFFSET = 250;
 
   typedef struct packed {
     logic         write;
@@ -1340,6 +1342,27 @@ module pluvialis_flr_tb;
     end
   endtask
 
+  // polls SLOT_PHASE until count slots show a scrub request sent
+  task automatic wait_scrub_sent(int count, longint timeout);
+    logic [31:0] data;
+    bit error;
+    longint start;
+    int sent;
+    start = cycle;
+    forever begin
+      apb_read(12'h000, data, error);
+      sent = 0;
+      for (int slot = 0; slot < 8; slot++)
+        sent += int'(((data >> (3 * slot)) & 32'd7) == 32'd7);
+      if (sent >= count)
+        return;
+      if (cycle - start > timeout) begin
+        fail($sformatf("%0d slots in phase 7 after %0d cycles, expected %0d", sent, timeout, count));
+        return;
+      end
+    end
+  endtask
+
   // core reset of a given length, asserted between edges
   task automatic core_reset(int length);
     @(posedge clk);
@@ -1596,6 +1619,61 @@ module pluvialis_flr_tb;
       read_rows(f);
       wait_reads(600);
     end
+    hazard_owner(0);
+  endtask
+
+  // Seven FLRs take scrub set entries 0 to 6 in join order and held reads take retry entries 0 to 6, with
+  // the reads of the functions in set entries 5 and 6 in retry entries 4 and 6. Writes to those two rows
+  // reach the slice just after the pass end, while the reads still wait behind older released entries.
+  task automatic hazard_owner(int s);
+    logic [10:0] func [7];
+    int done_count [7];
+    longint start;
+    longint write_at;
+    for (int k = 0; k < 7; k++) begin
+      func[k] = make_func(s, k % 2, 'hf0 + k);
+      reserved[func[k]] = 1'b1;
+      write_rows(func[k]);
+    end
+    wait_reads(300);
+    for (int k = 0; k < 7; k++)
+      done_count[k] = model.done_total[func[k]];
+    for (int k = 0; k < 7; k++) begin
+      ack_hold[func[k]] = 1'b1;
+      flr_directed.push_back(func[k]);
+    end
+    for (int k = 0; k < 7; k++)
+      wait_quiesce(func[k], 1000);
+
+    // joins in order, the first one alone in its pass
+    start = cycle;
+    for (int k = 0; k < 7; k++) begin
+      ack_hold[func[k]] = 1'b0;
+      ack_at[func[k]] = start + 4 + 8 * k;
+    end
+    wait_scrub_sent(7, 2000);
+    for (int k = 0; k < 7; k++)
+      model.scrub_sent(func[k]);
+    for (int k = 1; k < 5; k++)
+      read_row(0, func[k], cycle);
+    read_row(1, func[5], cycle);
+    read_row(1, func[1], cycle);
+    read_row(2, func[6], cycle);
+
+    // The second pass runs idle, so it ends one pass length after the first one's done. The writes are
+    // timed to reach S1 in the first cycles after that pass end.
+    wait_done(func[0], done_count[0] + 1, 2000);
+    write_at = done_edge[func[0]] + HAZARD_WRITE_OFFSET;
+    write_row(1, func[5], random_data(), write_at);
+    write_row(2, func[6], random_data(), write_at);
+    for (int k = 1; k < 7; k++)
+      wait_done(func[k], done_count[k] + 1, 3000);
+    if (done_edge[func[1]] - done_edge[func[0]] != HAZARD_PASS_GAP)
+      $display("NOTE hazard: dones of two idle passes %0d cycles apart", done_edge[func[1]] - done_edge[func[0]]);
+    wait_reads(300);
+    for (int k = 0; k < 7; k++)
+      read_rows(func[k]);
+    wait_reads(300);
   endtask
 
   // up to four accesses held per slice while traffic continues at one per cycle
@@ -1625,6 +1703,8 @@ module pluvialis_flr_tb;
       slot_of(f, -1, slot);
       ack_hold[f] = 1'b0;
       wait_phase(slot, 7, 3000, seen);
+      if (seen)
+        model.scrub_sent(f);
       write_row(0, f, random_data(), cycle);
       read_row(1, f, cycle);
       write_row(2, f, random_data(), cycle);
@@ -2123,6 +2203,8 @@ module pluvialis_flr_tb;
     slot_of(f, -1, slot);
     ack_hold[f] = 1'b0;
     wait_phase(slot, 7, 3000, seen);
+    if (seen)
+      model.scrub_sent(f);
     for (int k = 0; k < 16; k++)
       if (k % 2 == 0)
         write_row(k % 3, f, random_data(), cycle);
@@ -2160,6 +2242,8 @@ module pluvialis_flr_tb;
     slot_of(f, -1, slot);
     ack_hold[f] = 1'b0;
     wait_phase(slot, 7, 3000, seen);
+    if (seen)
+      model.scrub_sent(f);
     write_row(0, f, random_data(), cycle);
     read_row(1, f, cycle);
     read_row(0, f, cycle);
@@ -2246,6 +2330,69 @@ module pluvialis_flr_tb;
   endtask
 
 
+  // Scrub set entry 0 is taken again while entries 1 to 5 wait for their pass, so the ages of entries 4
+  // and 5 and of entries 0 and 5 differ when 4 and 5 report. Every group must see its dones in join order.
+  task automatic order_rejoin(int s);
+    logic [10:0] first;
+    logic [10:0] early [5];
+    logic [10:0] late [3];
+    int first_dones;
+    int early_dones [5];
+    longint start;
+    first = make_func(s, 0, 'hd0);
+    reserved[first] = 1'b1;
+    foreach (early[k]) begin
+      early[k] = make_func(s, k % 2, 'hd1 + k);
+      reserved[early[k]] = 1'b1;
+    end
+    foreach (late[k]) begin
+      late[k] = make_func(s, k % 2, 'hd8 + k);
+      reserved[late[k]] = 1'b1;
+    end
+
+    // a pass of the first function alone, the early ones join in order during it
+    first_dones = model.done_total[first];
+    flr_directed.push_back(first);
+    wait_scrub_sent(1, 2000);
+    foreach (early[k]) begin
+      early_dones[k] = model.done_total[early[k]];
+      ack_hold[early[k]] = 1'b1;
+      flr_directed.push_back(early[k]);
+    end
+    foreach (early[k])
+      wait_quiesce(early[k], 1000);
+    start = cycle;
+    foreach (early[k]) begin
+      ack_hold[early[k]] = 1'b0;
+      ack_at[early[k]] = start + 4 + 8 * k;
+    end
+    wait_done(first, first_dones + 1, 2000);
+
+    // the late ones join in order, the first of them in entry 0, while the early ones are in their pass
+    foreach (late[k]) begin
+      ack_hold[late[k]] = 1'b1;
+      flr_directed.push_back(late[k]);
+    end
+    foreach (late[k])
+      wait_quiesce(late[k], 1000);
+    start = cycle;
+    foreach (late[k]) begin
+      ack_hold[late[k]] = 1'b0;
+      ack_at[late[k]] = start + 4 + 8 * k;
+    end
+    foreach (early[k])
+      wait_done(early[k], early_dones[k] + 1, 2000);
+    wait_idle(32, 3000);
+    for (int k = 1; k < 5; k++)
+      if (done_edge[early[k]] <= done_edge[early[k - 1]])
+        fail($sformatf("slice %0d: done of func %0h in cycle %0d, of the older func %0h in cycle %0d",
+                       s, early[k], done_edge[early[k]], early[k - 1], done_edge[early[k - 1]]));
+    for (int k = 1; k < 3; k++)
+      if (done_edge[late[k]] <= done_edge[late[k - 1]])
+        fail($sformatf("slice %0d: done of func %0h in cycle %0d, of the older func %0h in cycle %0d",
+                       s, late[k], done_edge[late[k]], late[k - 1], done_edge[late[k - 1]]));
+  endtask
+
   // A stream to one row of a loaded bank runs from the scrub request across the pass end. Every read of
   // the stream must return the write before it, and the queue behind the released stream must move.
   task automatic order_chain(int s, int fillers);
@@ -2284,6 +2431,8 @@ module pluvialis_flr_tb;
       $display("NOTE order: func %0h in slot %0d, %0d earlier slots held", f, slot, fillers);
     ack_hold[f] = 1'b0;
     wait_phase(slot, 7, 3000, seen);
+    if (seen)
+      model.scrub_sent(f);
     wait_cycles(8);
     chain_func = f;
     chain_table = 2'(bank / 2);
@@ -2353,6 +2502,7 @@ module pluvialis_flr_tb;
     order_chain(1, 6);
     order_chain(2, 0);
     order_chain(3, 2);
+    order_rejoin(0);
     order_apb();
     order_reset();
   endtask

@@ -51,8 +51,8 @@ module pluvialis_flr_tb;
   real  apb_phase = 3.3;
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
 
   // design ports
   logic         ctx_req_valid;
@@ -2668,6 +2668,12 @@ module pluvialis_flr_tb;
         forever #(apb_period / 2.0) apb_clk = ~apb_clk;
       end
     join_none
+
+    // Both resets fall ahead of the first clock edge, as a falling edge, so
+    // the reset synchronizers clear at once from any power-up state.
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
 
     if (test_name == "resets") begin
       preload = 1'b1;

@@ -8,14 +8,16 @@ export LIVE_QUEUE_DEPTH
 -include mk/model.mk
 -include mk/flow.mk
 -include mk/scan.mk
+-include mk/signoff.mk
 
-.PHONY: help ci place
+.PHONY: help ci layout
 
 help:
 	@echo "make ci        checks run on every landing (README, Test)"
 	@echo "make sim       testbench runs on the RTL"
 	@echo "make model     Murphi models of the protocol and the slice pipeline"
-	@echo "make place     both levels from a clean checkout through detailed placement, with their checks"
+	@echo "make layout    both levels from a clean checkout to GDS, the slice first"
+	@echo "make signoff   the layouts, sign-off of both levels, flat timing and the project's own checks"
 
 # checks on every landing: sign-off's function checks at both levels, and the
 # flow of the slice through placement with the early sign-off of both levels
@@ -23,16 +25,16 @@ ci:
 	$(MAKE) -j3 ci-function-ctx_slice ci-function-pluvialis_flr ci-flow
 
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci/$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$*
 
 ci-flow:
 	$(MAKE) ci-place
 	signoff run signoff/ctx_slice.toml --early build/ctx_slice/3_1_global.odb
 	$(MAKE) check-place-ctx_slice
-	$(MAKE) synth-pluvialis_flr
+	$(MAKE) synth-pluvialis_flr SLICE_VIEW_STAGE=3_3_detail
 	signoff run signoff/pluvialis_flr.toml --early build/pluvialis_flr/synth.v
 
 .PHONY: ci-flow
 
-# every result that the flow makes so far, from a clean checkout
-place: place-ctx_slice views-ctx_slice check-place-ctx_slice place-pluvialis_flr check-place-pluvialis_flr
+# both layouts from a clean checkout, the slice and its views first
+layout: layout-ctx_slice views-ctx_slice layout-pluvialis_flr

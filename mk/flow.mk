@@ -5,7 +5,8 @@ LIVE_QUEUE_DEPTH ?= 12
 # flops map to DFFHQN, whose scan twin is SDFH
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
-FLOW_STEPS := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_pdn 3_1_global 3_2_repair 3_3_detail
+FLOW_STEPS := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_pdn 3_1_global 3_2_repair 3_3_detail \
+  4_1_cts 4_2_repair 4_3_shift 5_1_global_route 5_2_detail_route final
 STEP_SCRIPT_2_1_floorplan = flow/$(1)/floorplan.tcl
 STEP_SCRIPT_2_2_macros = flow/$(1)/macros.tcl
 STEP_SCRIPT_2_3_pins = flow/$(1)/pins.tcl
@@ -14,6 +15,16 @@ STEP_SCRIPT_2_5_pdn = flow/$(1)/pdn.tcl
 STEP_SCRIPT_3_1_global = flow/scripts/global_place.tcl
 STEP_SCRIPT_3_2_repair = flow/scripts/repair_design.tcl
 STEP_SCRIPT_3_3_detail = flow/scripts/detail_place.tcl
+STEP_SCRIPT_4_1_cts = flow/scripts/cts.tcl
+STEP_SCRIPT_4_2_repair = flow/scripts/cts_repair.tcl
+STEP_SCRIPT_4_3_shift = flow/scripts/shift_hold.tcl
+STEP_SCRIPT_5_1_global_route = flow/scripts/global_route.tcl
+STEP_SCRIPT_5_2_detail_route = flow/scripts/detail_route.tcl
+STEP_SCRIPT_final = flow/scripts/final.tcl
+
+# settings of the stages from the clock tree on
+LATE_STEPS := 4_1_cts 4_2_repair 4_3_shift 5_1_global_route 5_2_detail_route final
+step_settings = $(if $(filter $(2),$(LATE_STEPS)),flow/$(1)/route_settings.tcl)
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -77,16 +88,24 @@ build/$(1)/stamps/2_1_floorplan.hash: build/$(1)/stamps/synth.hash build/$(1)/fl
 build/$(1)/2_1_floorplan.odb: build/$(1)/stamps/2_1_floorplan.hash build/$(1)/synth.v
 	$$(call run_openroad,$(1),flow/$(1)/floorplan.tcl,2_1_floorplan)
 
+# GDS from the final DEF, merged with the cells' and macros' layouts by the stock flow
+build/$(1)/final.gds: build/$(1)/final.odb
+	$$(call orfs,$(1)) do-gds GDS_ALLOW_EMPTY='$$(GDS_EMPTY_$(1))' ADDITIONAL_GDS='$$(GDS_MACROS_$(1))'
+	cp build/$(1)/orfs/results/6_final.gds $$@
+
 synth-$(1): build/$(1)/synth.v
 floorplan-$(1): build/$(1)/2_5_pdn.odb
 place-$(1): build/$(1)/3_3_detail.odb
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+cts-$(1): build/$(1)/4_3_shift.odb
+route-$(1): build/$(1)/5_2_detail_route.odb
+layout-$(1): build/$(1)/final.gds
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) layout-$(1)
 endef
 
 # one step after another, each stamp holding the one before it
 define step_rules
-build/$(1)/stamps/$(3).hash: build/$(1)/stamps/$(2).hash $$(call STEP_SCRIPT_$(3),$(1)) FORCE
-	$$(call content_stamp,build/$(1)/stamps/$(2).hash $$(call STEP_SCRIPT_$(3),$(1)))
+build/$(1)/stamps/$(3).hash: build/$(1)/stamps/$(2).hash $$(call STEP_SCRIPT_$(3),$(1)) $$(call step_settings,$(1),$(3)) FORCE
+	$$(call content_stamp,build/$(1)/stamps/$(2).hash $$(call STEP_SCRIPT_$(3),$(1)) $$(call step_settings,$(1),$(3)))
 
 build/$(1)/$(3).odb: build/$(1)/stamps/$(3).hash build/$(1)/$(2).odb
 	$$(call run_openroad,$(1),$$(call STEP_SCRIPT_$(3),$(1)),$(3))
@@ -100,20 +119,24 @@ SYNTH_INPUTS_ctx_slice = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv)) cons
 STEP_INPUTS_ctx_slice = flow/scripts/open.tcl flow/ctx_slice/settings.tcl flow/scripts/scan_swap.tcl \
   flow/scripts/scan_stitch.tcl $(wildcard constraints/ctx_slice.*.sdc)
 
+GDS_EMPTY_ctx_slice = fakeram.*
+
 $(eval $(call level_rules,ctx_slice))
 $(call chain_rules,ctx_slice)
 
-# slice views for the top, one corner a session
+# Slice views for the top, one corner a session. They come from the final
+# slice; CI, which stops at placement, takes them from the placed slice.
+SLICE_VIEW_STAGE ?= final
 SLICE_VIEWS := build/ctx_slice/views/ctx_slice.lef \
   $(foreach corner,slow typical fast,build/ctx_slice/views/ctx_slice_$(corner).lib)
 
-build/ctx_slice/stamps/views.hash: build/ctx_slice/stamps/3_3_detail.hash flow/scripts/views.tcl FORCE
-	$(call content_stamp,build/ctx_slice/stamps/3_3_detail.hash flow/scripts/views.tcl)
+build/ctx_slice/stamps/views.hash: build/ctx_slice/stamps/$(SLICE_VIEW_STAGE).hash flow/scripts/views.tcl FORCE
+	$(call content_stamp,build/ctx_slice/stamps/$(SLICE_VIEW_STAGE).hash flow/scripts/views.tcl,$(SLICE_VIEW_STAGE))
 
-build/ctx_slice/views/ctx_slice.lef: build/ctx_slice/stamps/views.hash build/ctx_slice/3_3_detail.odb
-	$(call run_openroad,ctx_slice,flow/scripts/views.tcl,views_slow,FLOW_CORNERS=slow)
-	$(call run_openroad,ctx_slice,flow/scripts/views.tcl,views_typical,FLOW_CORNERS=typical)
-	$(call run_openroad,ctx_slice,flow/scripts/views.tcl,views_fast,FLOW_CORNERS=fast)
+build/ctx_slice/views/ctx_slice.lef: build/ctx_slice/stamps/views.hash build/ctx_slice/$(SLICE_VIEW_STAGE).odb
+	$(call run_openroad,ctx_slice,flow/scripts/views.tcl,views_slow,FLOW_CORNERS=slow FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE))
+	$(call run_openroad,ctx_slice,flow/scripts/views.tcl,views_typical,FLOW_CORNERS=typical FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE))
+	$(call run_openroad,ctx_slice,flow/scripts/views.tcl,views_fast,FLOW_CORNERS=fast FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE))
 
 $(filter %.lib,$(SLICE_VIEWS)): build/ctx_slice/views/ctx_slice.lef
 
@@ -127,6 +150,11 @@ SYNTH_INPUTS_pluvialis_flr = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
   constraints/pluvialis_flr.func.sdc build/ctx_slice/views/ctx_slice.lef
 STEP_INPUTS_pluvialis_flr = flow/scripts/open.tcl flow/pluvialis_flr/settings.tcl flow/scripts/scan_swap.tcl \
   flow/scripts/scan_stitch.tcl $(wildcard constraints/pluvialis_flr.*.sdc) build/ctx_slice/stamps/views.hash
+
+# the slices' layout goes into the top's; the register files ship no layout
+GDS_EMPTY_pluvialis_flr = fake.*
+GDS_MACROS_pluvialis_flr = $(CURDIR)/build/ctx_slice/final.gds
+build/pluvialis_flr/final.gds: build/ctx_slice/final.gds
 
 $(eval $(call level_rules,pluvialis_flr))
 $(call chain_rules,pluvialis_flr)

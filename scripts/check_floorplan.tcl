@@ -163,6 +163,31 @@ if {$level eq "ctx_slice"} {
   if {$qsc_east > $ctx_west} {
     miss "the quiesce pins are not at the west end of the north edge"
   }
+
+  # outline of about 4:3
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  puts [format "die %.3f x %.3f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
+  if {abs($aspect / (4.0 / 3.0) - 1.0) > 0.05} {
+    miss [format "aspect %.3f is not within 5%% of 4:3" $aspect]
+  }
+
+  # plain channel between the slice rows, from the slices' outlines
+  set north_bottom [$die yMax]
+  set south_top [$die yMin]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "ctx_slice"} continue
+    set box [$inst getBBox]
+    if {[$inst getName] in {u_slice0 u_slice1}} {
+      set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    } else {
+      set south_top [expr {max($south_top, [$box yMax])}]
+    }
+  }
+  set channel [um [expr {$north_bottom - $south_top}]]
+  puts [format "channel between the slice rows: %.2f um" $channel]
+  if {$channel <= 0 || $channel > 12.0} {
+    miss [format "channel between the slice rows is %.2f um, limit 12" $channel]
+  }
 }
 
 # scan chains, traced from each scan_in through SI and QN, across buffers

@@ -26,6 +26,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds the scan enable and test mode low"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice takes its reset already synchronized from the top, so it has no reset bypass; the pin keeps the test interface of the partition complete"
+
 # The slice's port budgets: half of the period on each side of a pin, counted from the mean
 # clock arrival, as derived in the constraints.
 [[timing.port]]

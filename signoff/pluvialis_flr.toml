@@ -1,4 +1,4 @@
-include = "signoff/pluvialis_flr.limits.toml"
+include = ["signoff/pluvialis_flr.limits.toml", "signoff/pluvialis_flr.bumps.toml"]
 design = "designs/pluvialis_flr.json"
 patience = 4
 

@@ -5,8 +5,16 @@ set corner $::env(FLOW_CORNERS)
 # would count into every arc, so the SDC's set_driving_cell is skipped here.
 rename set_driving_cell skipped_set_driving_cell
 proc set_driving_cell {args} {}
-open_stage 3_3_detail.odb
-estimate_parasitics -placement
+set stage $::env(FLOW_VIEW_STAGE)
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  open_stage final.odb
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  open_stage $stage.odb
+  estimate_parasitics -placement
+}
 
 file mkdir [file join $build_dir views]
 write_timing_model -library_name ${level}_$corner -cell_name $level \

@@ -1,0 +1,19 @@
+# clock tree
+set held_clock_pins {u_tag_table.u_ram/clk u_counter*.u_ram/wclk u_counter*.u_ram/rclk}
+set macro_clock_lead 3
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# timing repair margins, in ps
+set setup_margin 15
+set hold_margin 8
+
+# routing, with M8 and M9 left to the supply mesh
+set min_routing_layer M2
+set max_routing_layer M7
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+
+# fill, without decap, whose metal can break spacing to routed wires
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

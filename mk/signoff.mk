@@ -1,0 +1,62 @@
+# Sign-off of both levels from a clean checkout, with the project's own
+# checks of what the command does not measure. Every part runs; the summary
+# lists each with its verdict, and the target fails if any part failed.
+SIGNOFF_OUT := build/signoff
+FLAT_CORNERS := slow typical fast
+FLAT_MODES := func shift
+SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
+
+define record
+	@mkdir -p $(SIGNOFF_OUT)
+	@if $(2) > $(SIGNOFF_OUT)/$(1).log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	  echo "$(1): $$verdict ($$(tail -1 $(SIGNOFF_OUT)/$(1).log))" | tee -a $(SIGNOFF_SUMMARY)
+endef
+
+signoff-ctx_slice: build/ctx_slice/final.gds build/ctx_slice/views/ctx_slice.lef
+	$(call record,signoff_ctx_slice,signoff run signoff/ctx_slice.toml)
+
+signoff-pluvialis_flr: build/pluvialis_flr/final.gds signoff-ctx_slice
+	$(call record,signoff_pluvialis_flr,signoff run signoff/pluvialis_flr.toml)
+
+flat-timing: signoff-pluvialis_flr
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "$$mode $$corner"; done; done | xargs -P 3 -L 1 sh -c 'mode=$$0 corner=$$1; \
+	  libs="$$(. build/ctx_slice/flow.env; case $$corner in slow) echo $$SLOW_LIBS;; typical) echo $$TYPICAL_LIBS;; fast) echo $$FAST_LIBS;; esac) \
+	    $$(. build/ctx_slice/flow.env; echo $$MACRO_LIBS) $$(. build/pluvialis_flr/flow.env; echo $$MACRO_LIBS | tr " " "\n" | grep -v /ctx_slice)"; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SLICE=$(SIGNOFF_OUT)/ctx_slice \
+	    FLAT_TOP=$(SIGNOFF_OUT)/pluvialis_flr FLAT_REPORT=$(SIGNOFF_OUT)/flat_$${mode}_$$corner.rpt \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(SIGNOFF_OUT)/flat_$${mode}_$$corner.log 2>&1; \
+	  status=$$?; echo "flat_$${mode}_$$corner: $$( [ $$status -eq 0 ] && echo pass || echo FAIL) ($$(tail -1 $(SIGNOFF_OUT)/flat_$${mode}_$$corner.log))" \
+	    | tee -a $(SIGNOFF_SUMMARY)'
+
+# insertion delay and skew of the slice's own tree, at each corner
+clock-report: signoff-ctx_slice
+	@for corner in $(FLAT_CORNERS); do \
+	  libs="$$(. build/ctx_slice/flow.env; case $$corner in slow) echo $$SLOW_LIBS;; typical) echo $$TYPICAL_LIBS;; fast) echo $$FAST_LIBS;; esac; echo $$MACRO_LIBS)"; \
+	  if CLOCK_LEVEL=ctx_slice CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_OUT=$(SIGNOFF_OUT)/ctx_slice \
+	    CLOCK_REPORT=$(SIGNOFF_OUT)/clock_ctx_slice_$$corner.rpt sta -no_init -no_splash -exit scripts/clock_arrivals.tcl \
+	    > $(SIGNOFF_OUT)/clock_ctx_slice_$$corner.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	  echo "clock_ctx_slice_$$corner: $$verdict ($$(tail -1 $(SIGNOFF_OUT)/clock_ctx_slice_$$corner.log))" | tee -a $(SIGNOFF_SUMMARY); \
+	done
+
+own-checks: build/ctx_slice/final.odb build/pluvialis_flr/final.odb
+	$(call record,floorplan_ctx_slice,env CHECK_LEVEL=ctx_slice CHECK_DB=build/ctx_slice/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+	$(call record,floorplan_pluvialis_flr,env CHECK_LEVEL=pluvialis_flr CHECK_DB=build/pluvialis_flr/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+	$(call record,slvt_share,scripts/slvt_share build/ctx_slice/final.v build/pluvialis_flr/final.v)
+	$(call record,scan_shift_ctx_slice,tests/scan_shift.sh ctx_slice build/ctx_slice/final.v)
+	$(call record,scan_shift_pluvialis_flr,tests/scan_shift.sh pluvialis_flr build/pluvialis_flr/final.v build/ctx_slice/final.v)
+	$(call record,four_state,tests/four_state.sh)
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_SUMMARY)
+	-$(MAKE) -k signoff-ctx_slice clock-report signoff-pluvialis_flr flat-timing own-checks
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q FAIL $(SIGNOFF_SUMMARY)
+
+.PHONY: signoff signoff-ctx_slice signoff-pluvialis_flr clock-report flat-timing own-checks
+
+# the chip's supply bumps over the top, as sign-off's feed points
+bumps: build/pluvialis_flr/final.odb
+	BUMP_DB=$< BUMP_OUT=signoff/pluvialis_flr.bumps.toml openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+.PHONY: bumps

@@ -730,8 +730,34 @@ testbench.
 Implementation status
 =====================
 
-The design is not signed off. Both levels have been taken through detailed placement at
-``LIVE_QUEUE_DEPTH`` = 12, and the testbench, the models and the early sign-off checks pass. Clock trees,
-routing, extraction, power, IR drop, DRC and LVS have not been run. The measured figures, each with the
-run and commit that made it, are kept in the README's table of targets, and the runs are recorded in
-runs/. The RTL is not frozen.
+The design is not signed off. Both levels have been taken through clock trees, routing and fill to GDS at
+``LIVE_QUEUE_DEPTH`` = 12, and ``make signoff`` runs sign-off at both levels with flat timing and the
+project's own checks. The measured figures and the checks that still fail, each with the run and commit
+that made it, are kept in the README's table of targets, and the runs are recorded in runs/.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 831631a. The first full pass called for no RTL change: its gate-level
+failures came from the testbench's reset start, and the slice's unread ``test_mode`` is kept so that the
+partition's test interface stays complete. A later RTL change needs a reason from a report, a review or a
+failing test. The frozen floorplan uses these outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Core area (um2)
+   * - ``ctx_slice``
+     - 127.872 x 113.940
+     - 14,569.7
+     - 125.712 x 111.780
+     - 14,052.1
+   * - ``pluvialis_flr``
+     - 339.984 x 255.960
+     - 87,022.3
+     - 337.824 x 253.800
+     - 85,739.7

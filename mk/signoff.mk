@@ -60,3 +60,11 @@ signoff:
 bumps: build/pluvialis_flr/final.odb
 	BUMP_DB=$< BUMP_OUT=signoff/pluvialis_flr.bumps.toml openroad -no_init -no_splash -exit scripts/bump_sources.tcl
 .PHONY: bumps
+
+# small layout pictures of the final databases for the run records
+picture-%: build/%/final.odb
+	@mkdir -p build/picture
+	PICTURE_DB=$< PICTURE_DEF=build/picture/$*.def openroad -no_init -no_splash -exit scripts/layout_png.tcl
+	. build/$*/flow.env; klayout -zz -r scripts/layout_png.py -rd def_file=build/picture/$*.def \
+	  -rd lefs="$$TECH_LEF $$SC_LEF $$MACRO_LEFS" -rd out=runs/$*_routed.png -rd width=900 -rd height=700
+.PHONY: picture-%

@@ -145,3 +145,61 @@ Not checked in these runs: hold at any corner, the fast corner, clock trees, rou
 slice views that the top reads come from the placed slice before its clock tree, so the top's view of
 slice output arrivals is about 490 ps early, and the top's slack on slice outputs will move once the views
 come from a slice with a clock tree.
+
+R1: the slice to GDS and its first sign-off
+-------------------------------------------
+
+R1 took ``ctx_slice`` from the P6 placement through the clock tree, repair, routing and fill to GDS at
+commit 831631a, and ran the whole ``signoff run signoff/ctx_slice.toml`` on it. Setup is met with
+extracted parasitics at every corner, DRC and LVS pass, and IR drop is 0.40% against the 1% share.
+Seven checks fail. One router marker is left, hold at FF misses by 3 ps, 61 register clock pins exceed
+the clock slew limit, ``scan_out[3]`` has no port buffer, ``test_mode`` is read by nothing, the gate-level
+runs fail and no record row exists yet.
+
+The first tree put the register tree's root net on a detour 3.4 times its length in global routing
+(219 um of wire for five pins within 62 um), because the tree's non-default rule doubles the spacing of
+its nets. Register arrivals then spread from 260 to 440 ps and hold repair at global route started from
+-144 ps. Without the rule the same net took 77 um and the spread fell to 240 to 340 ps. The memories'
+clock pins are taken off the tree before it is built and buffered from three levels above their nearest
+leaf afterwards, which clocks them ahead of the registers and covers their 50 ps hold time. Hung directly
+on a mid-level net, four memories had slowed one branch by 110 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (R1, 831631a)
+     - Value
+   * - setup slack, func, SS / TT / FF
+     - +95.6 / +336.5 / +383.2 ps
+   * - hold slack, func and shift, SS / TT / FF
+     - +9.0 / +3.7 / -3.0 ps (4 endpoints at FF, 6.6 ps in all)
+   * - setup slack, shift, SS
+     - +2,907 ps
+   * - clock latency (SS), skew, port-register skew
+     - 250 ps, 98.7 ps, 75.0 ps
+   * - worst register clock pin slew, TT
+     - 124 ps against 60 (61 of 4,263 pins)
+   * - global route overflow, router markers, DRC, antenna
+     - 0, 1 (M4 spacing), 0, no rules in the kit
+   * - LVS (traced, no device extraction in the kit)
+     - pass
+   * - power, workload at 850 MHz
+     - 35.6 mW (30.5 mW of it the memories' stated power)
+   * - IR drop
+     - 0.40% (2.8 mV)
+   * - cells placed, synthesized
+     - 17,636 with 4,275 hold buffers and 196 scan enable buffers; 12,374
+   * - utilization of the area free of macros and halos
+     - 62.8% (53% at the outline)
+   * - SLVT share
+     - 10.2%
+   * - die, core
+     - 127.872 x 113.94 um, 125.712 x 111.78 um
+
+The router marker lies between the two stacked translation macros, which abut. The lowest output pin of
+the upper macro stands 48 nm above the lower macro's M4 obstruction, closer than the rule allows, so no
+route can clear it. The hold buffers come from skew between the gated and free branches of the tree and
+between leaves: 3,933 of them were inserted after the tree, mostly on scan paths (``SI``), which the
+functional mode times too. They are why the utilization has grown from 51.4% to 62.8%. The clock slew
+misses sit on gated branches whose tree buffers were legalized far from their sinks. The scan chains shift
+through the final netlist (``tests/scan_shift.sh``), 1,065 and 1,066 flops a chain.

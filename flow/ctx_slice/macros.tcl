@@ -49,12 +49,14 @@ foreach {west_bank east_bank} $pairs {
   set east [expr {$x - 2 * $macro_halo}]
 }
 
-# translation macros stacked in one column, pins toward the ports
+# Translation macros stacked in one column, pins toward the ports. One row
+# is left between them: abutted, the lowest pin of the upper macro stands
+# closer to the lower macro's M4 obstruction than the spacing rule allows.
 set x [snap [expr {$east - $column_width}] $site_width $core_left]
-set y $macro_bottom
+set y [expr {$macro_bottom - $row_height}]
 foreach inst [lreverse $column] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-  set y [expr {$y + $column_height}]
+  set y [expr {$y + $column_height + $row_height}]
 }
 
 # halos kept free of cells

@@ -134,6 +134,8 @@ if {$unassigned != 0} {
   error "$unassigned scan flops belong to no chain"
 }
 
+set scan_out_buffer BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+
 # stitch, scan_in through its port buffer if there is one
 dict for {index members} $chains {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -163,9 +165,17 @@ dict for {index members} $chains {
     $buffer_input disconnect
     $buffer_input connect $net
   } else {
+    # a port that port buffering left without a buffer gets one here
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$index]
+    set port_net [odb::dbNet_create $block "scan_out_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    lassign [$scan_out getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
 
   # the tie cell that held the output low would otherwise stay on a net named after the port

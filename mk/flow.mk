@@ -90,6 +90,7 @@ build/$(1)/2_1_floorplan.odb: build/$(1)/stamps/2_1_floorplan.hash build/$(1)/sy
 
 # GDS from the final DEF, merged with the cells' and macros' layouts by the stock flow
 build/$(1)/final.gds: build/$(1)/final.odb
+	mkdir -p build/$(1)/orfs/logs
 	$$(call orfs,$(1)) do-gds GDS_ALLOW_EMPTY='$$(GDS_EMPTY_$(1))' ADDITIONAL_GDS='$$(GDS_MACROS_$(1))'
 	cp build/$(1)/orfs/results/6_final.gds $$@
 

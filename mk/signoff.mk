@@ -2,7 +2,7 @@
 # checks of what the command does not measure. Every part runs; the summary
 # lists each with its verdict, and the target fails if any part failed.
 SIGNOFF_OUT := build/signoff
-FLAT_CORNERS := slow typical fast
+FLAT_CORNERS := SS TT FF
 FLAT_MODES := func shift
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
 
@@ -21,7 +21,7 @@ signoff-pluvialis_flr: build/pluvialis_flr/final.gds signoff-ctx_slice
 flat-timing: signoff-pluvialis_flr
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  echo "$$mode $$corner"; done; done | xargs -P 3 -L 1 sh -c 'mode=$$0 corner=$$1; \
-	  libs="$$(. build/ctx_slice/flow.env; case $$corner in slow) echo $$SLOW_LIBS;; typical) echo $$TYPICAL_LIBS;; fast) echo $$FAST_LIBS;; esac) \
+	  libs="$$(. build/ctx_slice/flow.env; case $$corner in SS) echo $$SLOW_LIBS;; TT) echo $$TYPICAL_LIBS;; FF) echo $$FAST_LIBS;; esac) \
 	    $$(. build/ctx_slice/flow.env; echo $$MACRO_LIBS) $$(. build/pluvialis_flr/flow.env; echo $$MACRO_LIBS | tr " " "\n" | grep -v /ctx_slice)"; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SLICE=$(SIGNOFF_OUT)/ctx_slice \
 	    FLAT_TOP=$(SIGNOFF_OUT)/pluvialis_flr FLAT_REPORT=$(SIGNOFF_OUT)/flat_$${mode}_$$corner.rpt \
@@ -32,7 +32,7 @@ flat-timing: signoff-pluvialis_flr
 # insertion delay and skew of the slice's own tree, at each corner
 clock-report: signoff-ctx_slice
 	@for corner in $(FLAT_CORNERS); do \
-	  libs="$$(. build/ctx_slice/flow.env; case $$corner in slow) echo $$SLOW_LIBS;; typical) echo $$TYPICAL_LIBS;; fast) echo $$FAST_LIBS;; esac; echo $$MACRO_LIBS)"; \
+	  libs="$$(. build/ctx_slice/flow.env; case $$corner in SS) echo $$SLOW_LIBS;; TT) echo $$TYPICAL_LIBS;; FF) echo $$FAST_LIBS;; esac; echo $$MACRO_LIBS)"; \
 	  if CLOCK_LEVEL=ctx_slice CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_OUT=$(SIGNOFF_OUT)/ctx_slice \
 	    CLOCK_REPORT=$(SIGNOFF_OUT)/clock_ctx_slice_$$corner.rpt sta -no_init -no_splash -exit scripts/clock_arrivals.tcl \
 	    > $(SIGNOFF_OUT)/clock_ctx_slice_$$corner.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \

@@ -30,11 +30,13 @@ set_propagated_clock [all_clocks]
 # registers of the core clock, and those that a port reaches or is reached from
 set clock [get_clocks clk]
 set port_registers {}
-foreach pin [get_pins -of_objects [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] -filter "direction == input"] {
-  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
 }
-foreach cell [all_fanin -to [all_outputs] -startpoints_only -only_cells] {
-  dict set port_registers [get_full_name $cell] 1
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port]} continue
+  dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
 }
 
 set all {}

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run below reached detailed placement and stopped there. Timing is at the slow corner (SS, 0.63 V,
-100 C) with 5% derates, 10% on the memories, the setup uncertainty, scan flops and clock gates in, and
-ideal clocks. Hold, global-route overflow and DRC were not reached by any run.
+Runs P1 to P7 reached detailed placement and stopped there. Their timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates, 10% on the memories, the setup uncertainty, scan flops and clock gates in,
+and ideal clocks. Runs R1 to R3, after the table, go on from placement: R1 took the slice to GDS and
+sign-off, R2 the top into global routing, and R3 tried fixes on a copy of the slice.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +204,75 @@ between leaves: 3,933 of them were inserted after the tree, mostly on scan paths
 functional mode times too. They are why the utilization has grown from 51.4% to 62.8%. The clock slew
 misses sit on gated branches whose tree buffers were legalized far from their sinks. The scan chains shift
 through the final netlist (``tests/scan_shift.sh``), 1,065 and 1,066 flops a chain.
+
+R2: the top through its clock tree, stopped in global routing
+-------------------------------------------------------------
+
+R2 placed the top again at commit 831631a with the views of the routed slice (R1), built its clock tree
+and repaired it, and stopped in global routing, which had not removed its overflow after 26 of its 50
+extra iterations (about 35 minutes). The top has no routed database, so it has no sign-off run and no
+flat timing yet.
+
+Placement met setup with the new views (+48.5 ps, 31,242 cells, SLVT 4.8%). The tree is poor. With
+ideal wires on M5 its registers' arrivals at the slow corner run from 420 to 710 ps, against 375 to
+400 ps at the slices' clock pins, whose views add 115 to 176 ps inside. The tree builder put the 60 clock
+gates and the four slices on one macro tree and balanced the register tree against it with 90 delay
+buffers. Hold repair after the tree then found 9,550 failing endpoints, mostly scan inputs, inserted
+13,688 buffers (its limit) and still left -62 ps::
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -147.526 | -181146.531 | u_return.g_slice[2]...stored_q[64]$_DFF_P_/SI
+       final |       0 |   13688 |            0 |    +1.5% | -70.802 | -7678.298 | u_return.g_slice[2]...stored_q[64]$_DFF_P_/SI
+
+The hold buffers are not what crowds the routing. A trial from the same tree without hold repair was
+still in overflow after 19 extra iterations, and a short global route of it (two iterations) left 15,238
+units of overflow, 13,384 of its 14,188 congested cells having no capacity at all. They lie over the slices beside the channel between the slice
+rows and along the spine's west side. The slices' abstracts block M1 to M6, and M7, the top's only other
+signal layer, runs vertically, so every horizontal wire between the west logic (tag table, counters, DMA
+tracker and sequencer, x = 23 to 60 um) and the spine (x = 188 to 209 um) must pass through the 10.8 um
+channel or the 3 um margins along the north and south edges. The context, APB and clock pins already sit
+at the spine, so the crossing traffic is the sequencer's and the status registers' wiring to the slices'
+pins and the APB read path.
+
+Open for the next pass: a tree that balances the gated branches and the slices without a deep delay chain,
+scan chains reordered by clock leaf after the tree, and a floorplan in which the horizontal traffic
+between the west logic and the spine fits, for example with the sequencer and status logic at the spine
+and only narrow buses crossing the channel.
+
+R3: trial fixes on a copy of the slice
+--------------------------------------
+
+R3 ran the slice again from its floorplan in a separate build folder, with four changes on top of R1: a
+row between the two stacked translation macros, a port buffer added by scan stitching where port
+buffering left none, a hold margin of 15 ps in place of 8, and a buffer among the sinks of any tree net
+that lies more than 25 um from them. Its sign-off run (outside the repository's lock, so lock is not
+applicable there) shows the first two working and the last two trading one miss for others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R1
+     - R3
+   * - routing
+     - 1 marker (M4 spacing between the abutting macros)
+     - clean
+   * - electrical, port buffers
+     - ``scan_out[3]`` unbuffered
+     - ``scan_in[3]`` unbuffered
+   * - clocks, clock pin slew (TT)
+     - 124 ps on 61 pins
+     - within 60 ps
+   * - clocks, port registers
+     - pass
+     - ``u_ingress.s1_data`` registers 64 ps before the mean, 17 of 351 over 58.8 ps
+   * - hold, FF
+     - -3 ps, 4 scan inputs
+     - -8.5 ps, 11 input-port paths to ``u_ingress.s1_data``
+   * - hold buffers after the tree
+     - 3,933
+     - 6,026
+
+The row between the macros and the scan output buffer are kept in the flow (commit after 831631a). The
+other two were left out: the reach buffers fixed the slew but moved the port registers away from the mean,
+so the tree needs balancing rather than patching.

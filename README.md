@@ -9,39 +9,50 @@ return path and the APB registers, with five SRAMs. The hardened partition `ctx_
 contexts, MSI-X vectors and translation entries of 512 functions in six SRAMs, and is placed four times
 (R0, MY, MX, R180).
 
-![Placed top level, run P7](runs/pluvialis_flr_placed.png)
+![Routed slice, run R1](runs/ctx_slice_routed.png)
 
-The picture shows the placed top (run P7): the four slices as blocks, the spine between them, the channel
-between the slice rows and the tag table strip with its counters on the west edge.
+The picture shows the routed slice (run R1): the queue context and MSI-X pairs and the stacked
+translation macros, with the port logic in the band along the port edge. The placed top of run P7 is in
+runs/pluvialis_flr_placed.png.
 
-**Status: not signed off.** Both levels are placed at full size on their floorplans at
-`LIVE_QUEUE_DEPTH` = 12. Clock trees, routing, GDS and the full sign-off run have not been made yet, so
-most targets below are not yet measured.
+**Status: not signed off.** The RTL is frozen at `LIVE_QUEUE_DEPTH` = 12. The slice has been taken to
+GDS and through the whole sign-off run (R1): it passes 23 of the 27 checks that apply to it, and the four
+that fail are listed in `signoff/pending` with their figures. The top is placed with the routed slice's
+views and has a clock tree, but its global routing did not converge (R2), so it has no GDS, no sign-off
+run and no flat timing yet. Its congestion lies where horizontal wiring between the west logic and the
+spine has only the 10.8 um channel between the slice rows, since the slices block M1 to M6 and the top's
+M7 runs vertically.
 
 ## Targets and measured results
 
-Timing figures are from placement, at the slow corner with OCV and ideal clocks, and rest on
-typical-only SRAM views, so they are estimates. Bench figures come from `signoff run --only bench`.
+Sign-off figures come from `signoff run` on the final layouts, with extracted parasitics and propagated
+clocks. The memories have typical views only and carry a 10% derate. Bench figures come from sign-off's
+bench check.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock setup, slice, SS with OCV | slack >= 0 at 1.176 ns | +181 ps (placed, ideal clock) | P6, 682e583 |
-| core clock setup, top, SS with OCV | slack >= 0 at 1.176 ns | +47 ps (placed, ideal clock) | P7, 682e583 |
-| hold at FF, both levels | slack >= 0 | not run | |
-| shift mode, both levels | met at 100 MHz | SDC accepted by the early sign-off; slack not run | early runs, 682e583 |
-| port budgets (north 530 ps, west 470/765 ps, APB half period) | as locked | SDC accepted by the early sign-off | early runs, 682e583 |
-| partition utilization of the area free of macros and halos | 53% | 51.4% | P6, 682e583 |
-| top outline | about 4:3 | 339.98 x 255.96 um die (1.33) | P7, 682e583 |
-| plain channel between slice rows | at most 12 um | 10.8 um | P7, 682e583 |
-| SLVT share | at most 25% per level | slice 13.1%, top 4.8% (placed) | P6, P7, 682e583 |
-| static IR drop | 1% slice, 2% top | not run | |
-| context read latency, idle | at most 9 cycles | 8 | bench, 682e583 |
-| sustained live accesses | at least 990 per 1,000 cycles | 1,000 | bench, 682e583 |
-| worst scrub pass | at most 1,024 cycles | 1,024 | bench, 682e583 |
+| setup, slice, func, SS with OCV | slack >= 0 at 1.176 ns | +95.6 ps (TT +336.5, FF +383.2) | R1, 831631a |
+| hold, slice, func and shift, FF | slack >= 0 | -3.0 ps on 4 scan inputs (SS +9.0, TT +3.7) | R1, 831631a |
+| setup, slice, shift, SS | slack >= 0 at 10 ns | +2,907 ps | R1, 831631a |
+| setup, top, func, SS with OCV | slack >= 0 at 1.176 ns | +48.5 ps placed (ideal clock); +0.8 ps after the tree (placement parasitics) | R2, 831631a |
+| hold, top, FF | slack >= 0 | -62 ps after the tree and 13,688 hold buffers (placement parasitics); not routed | R2, 831631a |
+| flat timing across both levels, all placements | no boundary path fails | not run: the top is not routed (`scripts/flat_timing.tcl` is ready) | R2, 831631a |
+| port budgets (north 530 ps, west 470/765 ps, APB half period) | as locked | slice: sign-off's sdc, constrained and slack checks pass on them; top: constraints accepted by the early sign-off | R1, 831631a; CI early run |
+| slice clock, insertion and skew (SS) | clock pin slew at most 60 ps (TT) | 242 to 348 ps, 105 ps spread, port registers within 49 ps of the mean; slew 124 ps on 61 pins | R1, 831631a |
+| partition utilization of the area free of macros and halos | 53% | 51.4% placed, 62.8% final (4,275 hold buffers) | P6, R1, 831631a |
+| top outline | about 4:3 | 339.98 x 255.96 um die (1.328) | R2, 831631a |
+| plain channel between slice rows | at most 12 um | 10.78 um | R2, 831631a |
+| SLVT share | at most 25% per level | slice 10.2% final, top 4.8% placed | R1, R2, 831631a |
+| static IR drop, slice | 1% | 0.40% (2.8 mV) | R1, 831631a |
+| static IR drop, top | 2% | not run: the top is not routed; its feed points are the chip's bumps over the M9 straps (`signoff/pluvialis_flr.bumps.toml`) | |
+| power, workload at 850 MHz | estimate | slice 35.6 mW (30.5 mW memories); top not run | R1, 831631a |
+| DRC, LVS, antennas | clean | slice: DRC 0, LVS pass, one router marker, no antenna rules in the kit; top not routed | R1, 831631a |
+| context read latency, idle | at most 9 cycles | 8 | R1 bench, 831631a |
+| sustained live accesses | at least 990 per 1,000 cycles | 1,000 | R1 bench, 831631a |
+| worst scrub pass | at most 1,024 cycles | 1,024 | R1 bench, 831631a |
 | one slice at depth 4 and 12 (review R5) | one access per cycle | 995 and 1,000 per 1,000 cycles | `make sim-depth`, 682e583 |
-| cells, slice (estimate about 24,000) | estimate | 12,206 placed | P6, 682e583 |
-| cells, top (estimate about 15,000) | estimate | 31,289 placed | P7, 682e583 |
-| routing layers, DRC, LVS, antennas | M1-M6 slice, M1-M7 top | not run | |
+| cells, slice (estimate about 24,000) | estimate | 12,374 synthesized, 17,636 placed | R1, 831631a |
+| cells, top (estimate about 15,000) | estimate | 31,242 placed, 47,183 after the tree and hold repair | R2, 831631a |
 
 The slice is about half of its estimate even at the largest accepted queue depth, which is why the depth
 is 12. The top is about twice its estimate. Most of it is the per-slice return buffers (4 x 11 entries of
@@ -57,10 +68,11 @@ KLayout and Python 3. `make model` also uses Debian's `rumur`, which it installs
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off's lock, design, bench and mutant checks at both levels; the slice through global placement with its constraint and supply checks; the early sign-off of both levels; the floorplan, scan and SLVT checks of the placed slice |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks at both levels; the slice through global placement with its constraint and supply checks; the early sign-off of both levels; the floorplan, scan and SLVT checks of the placed slice |
 | `make sim`, `make sim-depth` | the testbench runs on the RTL; the single-slice workload at depths 4 and 12 |
 | `make model` | the Murphi models of the FLR messages and the slice pipeline (outside CI, about 12 minutes) |
-| `make place` | both levels from a clean checkout through detailed placement, with the slice views and the checks |
+| `make layout` | both levels from a clean checkout to GDS, the slice and its views first (about 2.5 hours on 8 threads) |
+| `make signoff` | the layouts, then `signoff run` at both levels, flat timing in both modes at every corner, the slice's insertion delay and skew, and the floorplan, SLVT, scan-shift and four-state checks of the final netlists; outside CI |
 | `make scan-shift LEVEL=...`, `make four-state` | scan shift through every chain of a placed netlist; the four-state reset check of the RTL |
 
 Documents: `doc/plan.rst` (the specification with its floorplan and clocking), `doc/interface.rst`
@@ -69,21 +81,33 @@ Documents: `doc/plan.rst` (the specification with its floorplan and clocking), `
 
 ## Open items and known weaknesses
 
-- Not yet built: clock trees, routing, antenna repair, fill, GDS, the assembled top GDS, the hand-off views
-  other than the placed slice's LEF and Liberty, flat timing across both levels, power and IR drop. The
-  full `signoff run` has therefore not been made at either level, and the RTL is not frozen.
-- The slice views that the top reads come from the placed slice before its clock tree, so the top's view
-  of slice output arrivals is early.
-- Mutants at the slice level miss sign-off's bar: 24 of 30 caught in the general draw, against 26
-  needed, and 18 of 20 in the control draw (listed in `signoff/pending`). The survivors without a test sit
-  in the retry-buffer hazard match, the release by owner and the done-report order. Three more change only
-  what the specification leaves free: which stored source issues first, the first walk refusal of a pass,
-  and the capture edge of an idle queue entry's clock gate.
-- Mutants at the top: sign-off's bar passes with five survivors. Four are believed invisible at the ports
-  under the specification (the round-robin pointer of the return arbiter, whose order is free; bit 26 of
-  an event counter, which needs 2^26 events; an error flag whose difference needs a reset shorter than its
-  minimum; the done order inside one slice pass, which the top's oldest-slot order masks). The fifth, an
-  age-matrix bit of the live queue's entry 3 in slice 0, has no test yet.
+- The top is not routed (run R2). Global routing stayed in overflow because every horizontal wire between
+  the west logic and the spine must pass the 10.8 um channel between the slice rows or the 3 um margins
+  along the north and south edges. The top therefore has no GDS, no assembled GDS with its four
+  partitions, no sign-off run, no power or IR drop figure and no flat timing. `make signoff` has not
+  been run from a clean checkout; R1 was made with its parts (`make layout-ctx_slice views-ctx_slice`,
+  `signoff run signoff/ctx_slice.toml`).
+- The top's clock tree spreads its register arrivals from 420 to 710 ps (slow corner, placement
+  parasitics). The tree builder put the clock gates and slices on one macro tree and balanced the
+  registers against it with 90 delay buffers, and hold repair then needed 13,688 buffers and still missed
+  by 62 ps. Most hold repairs at both levels are on scan inputs; the chains are stitched by location
+  before the tree and are not reordered by clock leaf after it.
+- Slice misses, each a row in `signoff/pending`: one router marker between the abutting translation
+  macros, hold at FF by 3 ps on four scan inputs, clock pin slew on 61 pins (124 ps against 60 at TT),
+  and an unbuffered `scan_out[3]`. The flow now leaves a row between the stacked macros and buffers an
+  unbuffered scan output (trial run R3: routing clean, `scan_out[3]` buffered, but `scan_in[3]` found
+  unbuffered in the same way). The final slice fills 62.8% of the area free of macros and halos against
+  the 53% outline target, because of its 4,275 hold buffers.
+- `scripts/flat_timing.tcl` and `scripts/bump_sources.tcl`'s feed points have not run against a routed
+  top, so neither has yet been seen to fail on a bad input.
+- The slice's pin budgets are held by the slice's own sign-off (setup and hold at every corner, with the
+  port budgets of the constraints), but not yet by flat timing in the four placements.
+- Mutants: the slice draws catch 28 of 30 and 18 of 20, the top's 27 of 30 and 19 of 20. The slice
+  survivors are an inverted clock of an idle queue entry's gate, which a zero-delay simulation cannot
+  see, and the reset of one age-matrix bit that is always rewritten before it is read; at the top, the
+  return arbiter's order (free under the specification), bit 26 of an event counter, and a flag that
+  reset clears a cycle later anyway. The hazard phase that catches the retry-buffer mutants depends on two
+  timing constants measured on this RTL; it prints a note if the gap it relies on moves.
 - The four-state check misses an X that an `if` or `case` turns into a known value. The scan shift check
   has no independent expected length per chain, only the rule that every scan flop is on a chain.
 - The top's APB-domain scan chain has 78 flops against about 2,930 in each core chain, because no chain

@@ -226,18 +226,19 @@ buffers. Hold repair after the tree then found 9,550 failing endpoints, mostly s
 
 The hold buffers are not what crowds the routing. A trial from the same tree without hold repair was
 still in overflow after 19 extra iterations, and a short global route of it (two iterations) left 15,238
-units of overflow, 13,384 of its 14,188 congested cells having no capacity at all. They lie over the slices beside the channel between the slice
-rows and along the spine's west side. The slices' abstracts block M1 to M6, and M7, the top's only other
-signal layer, runs vertically, so every horizontal wire between the west logic (tag table, counters, DMA
-tracker and sequencer, x = 23 to 60 um) and the spine (x = 188 to 209 um) must pass through the 10.8 um
-channel or the 3 um margins along the north and south edges. The context, APB and clock pins already sit
-at the spine, so the crossing traffic is the sequencer's and the status registers' wiring to the slices'
-pins and the APB read path.
+units of overflow, 13,384 of its 14,188 congested cells having no capacity at all. They lie over the slices, along the spine and beside the channel between the slice
+rows. The slices' abstracts block M1 to M6 and M7, the top's only other signal layer, runs vertically, so
+no horizontal wire can cross a slice, and every wire that the placer has pushed off the spine has to
+come back through these gcells. The nets in them are mostly the spine's: the slices' ``rsp_data`` and
+``req_data`` buses, the return buffers' gated clocks and enables, and ``scrub_req_func`` from the
+sequencer. Of the 31,242 placed cells, about 15,000 sit in the spine, which is 21.4 um wide, among them
+4,883 of the return path's; 4,900 more fill the channel and 3,400 the 3 um margins along the die's
+edges. The return buffers (4 x 11 entries of 146 bits) are most of it.
 
 Open for the next pass: a tree that balances the gated branches and the slices without a deep delay chain,
-scan chains reordered by clock leaf after the tree, and a floorplan in which the horizontal traffic
-between the west logic and the spine fits, for example with the sequencer and status logic at the spine
-and only narrow buses crossing the channel.
+scan chains reordered by clock leaf after the tree, and room for the spine's logic and wiring. The spine
+cannot widen much within the 4:3 outline and the 12 um channel, so the return buffers' storage is the
+first thing to move or shrink, which is an RTL change that this run gives the reason for.
 
 R3: trial fixes on a copy of the slice
 --------------------------------------

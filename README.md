@@ -19,9 +19,9 @@ runs/pluvialis_flr_placed.png.
 GDS and through the whole sign-off run (R1): it passes 23 of the 27 checks that apply to it, and the four
 that fail are listed in `signoff/pending` with their figures. The top is placed with the routed slice's
 views and has a clock tree, but its global routing did not converge (R2), so it has no GDS, no sign-off
-run and no flat timing yet. Its congestion lies where horizontal wiring between the west logic and the
-spine has only the 10.8 um channel between the slice rows, since the slices block M1 to M6 and the top's
-M7 runs vertically.
+run and no flat timing yet. Its congestion lies along the 21.4 um spine, which holds about 15,000 of the
+top's 31,242 placed cells, most of them the return buffers, while the slices block M1 to M6 and the
+top's M7 runs vertically, so no wire can leave the spine sideways over a slice.
 
 ## Targets and measured results
 
@@ -81,9 +81,10 @@ Documents: `doc/plan.rst` (the specification with its floorplan and clocking), `
 
 ## Open items and known weaknesses
 
-- The top is not routed (run R2). Global routing stayed in overflow because every horizontal wire between
-  the west logic and the spine must pass the 10.8 um channel between the slice rows or the 3 um margins
-  along the north and south edges. The top therefore has no GDS, no assembled GDS with its four
+- The top is not routed (run R2). Global routing stayed in overflow along the spine, which holds about
+  15,000 cells (the return buffers' 4 x 11 x 146 bits most of them) in 21.4 um, while no wire can cross a
+  slice sideways. Moving or shrinking the return buffers' storage is the likely fix, and it is an RTL
+  change that R2 gives the reason for. The top therefore has no GDS, no assembled GDS with its four
   partitions, no sign-off run, no power or IR drop figure and no flat timing. `make signoff` has not
   been run from a clean checkout; R1 was made with its parts (`make layout-ctx_slice views-ctx_slice`,
   `signoff run signoff/ctx_slice.toml`).

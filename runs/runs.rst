@@ -233,7 +233,9 @@ come back through these gcells. The nets in them are mostly the spine's: the sli
 ``req_data`` buses, the return buffers' gated clocks and enables, and ``scrub_req_func`` from the
 sequencer. Of the 31,242 placed cells, about 15,000 sit in the spine, which is 21.4 um wide, among them
 4,883 of the return path's; 4,900 more fill the channel and 3,400 the 3 um margins along the die's
-edges. The return buffers (4 x 11 entries of 146 bits) are most of it.
+edges. The return buffers (4 x 11 entries of 146 bits) are most of it. The same short global route on
+the placed top, before the tree, left 13,408 units of overflow with 13,152 cells of no capacity, so the
+floorplan, not the tree or its buffers, is what overflows.
 
 Open for the next pass: a tree that balances the gated branches and the slices without a deep delay chain,
 scan chains reordered by clock leaf after the tree, and room for the spine's logic and wiring. The spine

@@ -134,9 +134,20 @@ if {$unassigned != 0} {
   error "$unassigned scan flops belong to no chain"
 }
 
-set scan_out_buffer BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+set scan_port_buffer BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)
 
-# stitch, scan_in through its port buffer if there is one
+# a buffer beside a port, between the port's net and a new net
+proc port_buffer {bterm name} {
+  global block scan_port_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] $name]
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Stitch, scan_in through its port buffer. The scan inputs are unread in
+# the RTL, so port buffering left them without one, and one is added here.
 dict for {index members} $chains {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set net [$scan_in getNet]
@@ -144,10 +155,18 @@ dict for {index members} $chains {
     set net [odb::dbNet_create $block "scan_in_$index"]
     $scan_in connect $net
   }
+  set buffered 0
   foreach iterm [$net getITerms] {
     if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set net [output_net [$iterm getInst] Y]
+      set buffered 1
     }
+  }
+  if {!$buffered} {
+    set buffer [port_buffer $scan_in scan_in_buffer_$index]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_${index}_buffered"]
+    [$buffer findITerm Y] connect $net
   }
   foreach inst $members {
     set scan_input [$inst findITerm SI]
@@ -168,14 +187,11 @@ dict for {index members} $chains {
     # a port that port buffering left without a buffer gets one here
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$index]
+    set buffer [port_buffer $scan_out scan_out_buffer_$index]
     set port_net [odb::dbNet_create $block "scan_out_$index"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
     $scan_out connect $port_net
-    lassign [$scan_out getFirstPinLocation] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
   }
 
   # the tie cell that held the output low would otherwise stay on a net named after the port

@@ -95,9 +95,10 @@ Documents: `doc/plan.rst` (the specification with its floorplan and clocking), `
   before the tree and are not reordered by clock leaf after it.
 - Slice misses, each a row in `signoff/pending`: one router marker between the abutting translation
   macros, hold at FF by 3 ps on four scan inputs, clock pin slew on 61 pins (124 ps against 60 at TT),
-  and an unbuffered `scan_out[3]`. The flow now leaves a row between the stacked macros and buffers an
-  unbuffered scan output (trial run R3: routing clean, `scan_out[3]` buffered, but `scan_in[3]` found
-  unbuffered in the same way). The final slice fills 62.8% of the area free of macros and halos against
+  and an unbuffered `scan_out[3]`. The flow now leaves a row between the stacked macros (trial run R3:
+  routing clean) and gives every stitched scan port a port buffer. In R1 and R3 the scan ports had none
+  of their own, since they are unread or tied in the RTL; a scan input passed only where a hold buffer
+  happened to sit behind it. The final slice fills 62.8% of the area free of macros and halos against
   the 53% outline target, because of its 4,275 hold buffers.
 - `scripts/flat_timing.tcl` and `scripts/bump_sources.tcl`'s feed points have not run against a routed
   top, so neither has yet been seen to fail on a bad input.

@@ -22,9 +22,10 @@ STEP_SCRIPT_5_1_global_route = flow/scripts/global_route.tcl
 STEP_SCRIPT_5_2_detail_route = flow/scripts/detail_route.tcl
 STEP_SCRIPT_final = flow/scripts/final.tcl
 
-# settings of the stages from the clock tree on
+# settings of the stages from the clock tree on, and the scripts that a stage sources
 LATE_STEPS := 4_1_cts 4_2_repair 4_3_shift 5_1_global_route 5_2_detail_route final
-step_settings = $(if $(filter $(2),$(LATE_STEPS)),flow/$(1)/route_settings.tcl)
+STEP_SOURCES_4_1_cts = flow/scripts/clock_leaf_split.tcl flow/scripts/scan_reorder.tcl
+step_settings = $(if $(filter $(2),$(LATE_STEPS)),flow/$(1)/route_settings.tcl) $(STEP_SOURCES_$(2))
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \

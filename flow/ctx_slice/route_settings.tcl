@@ -4,10 +4,13 @@ set macro_clock_lead 3
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_span 40.0
+set clock_tree_options {}
 
-# timing repair margins, in ps
+# Timing repair margins, in ps. Hold inside the slice reads a few ps worse
+# in flat timing than alone, and extraction took 7 ps from the margin of 8.
 set setup_margin 15
-set hold_margin 8
+set hold_margin 15
 
 # routing
 set min_routing_layer M2

@@ -4,6 +4,8 @@ set macro_clock_lead 3
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_span 40.0
+set clock_tree_options {}
 
 # timing repair margins, in ps
 set setup_margin 15

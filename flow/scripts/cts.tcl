@@ -28,8 +28,10 @@ set_wire_rc -clock -layer M5
 # which put 100 ps of skew into the tree.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$clock_tree_options
 set_propagated_clock [all_clocks]
+
+source [file join $flow_dir scripts clock_leaf_split.tcl]
 
 # leaves of a tree, found by following its buffers down from the root net
 proc tree_leaves {net} {
@@ -130,6 +132,8 @@ foreach target $targets {
   incr count
 }
 global_connect
+
+source [file join $flow_dir scripts scan_reorder.tcl]
 
 detailed_placement
 check_placement -verbose

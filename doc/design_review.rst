@@ -149,3 +149,36 @@ Second review
        integration notes require the DMA engine's registers to be clocked by the same balanced tree, and
        the top keeps its port registers on the balanced tree.
      - sign-off port budgets and port-register skew, flat timing
+
+Review of the top floorplan change
+==================================
+
+The top floorplan was changed after its first layout (R2 in runs/) did not route: a wider spine, the APB
+pins below the west band and the counter column split around the channel's mouth. A reader who had no part
+in the change rebuilt the top from the scripts to global routing and checked the change against the
+statement of work and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The APB read path to ``u_status.response_q`` is bounded by one ``clk`` period across the clock
+       crossing. With the APB logic at the south-west corner, the status read mux still reached the slice
+       statistics registers, which the placer had put in the spine, about 470 um of wire. The path missed
+       its bound by 5.85 ps at global routing.
+     - major
+     - The registers that face the slices' scrub and statistics pins are fixed in the west band beside the
+       channel's mouth, so the status read mux stays in the band.
+     - sign-off setup in ``func`` mode, flat timing (R5)
+   * - 2
+     - The plan compared the old spine, measured between the slices, with the new one measured between
+       their halos.
+     - minor
+     - Both are given between the slices (21.4 and 44.3 um).
+     - this document set

@@ -97,7 +97,8 @@ Pins
    * - west
      - FLR port (``flr_*``) and DMA port (``dma_*``), over the tag table in the middle of the edge, on M6.
    * - south
-     - APB, ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``, scan and test ports, over the spine.
+     - APB (``apb_*``, ``apb_clk`` and ``apb_rst_n`` among them) below the west band. ``clk``, ``rst_n``,
+       scan and test ports over the spine.
    * - east
      - none
 

@@ -394,7 +394,7 @@ Floorplan
 Top
 ---
 
-The top is a rectangle near 345 x 250 um, at about 4:3. The four slices stand in two rows on either side of
+The top is a rectangle of 362.9 x 272.7 um, at 4:3. The four slices stand in two rows on either side of
 a vertical spine, each with its port edge toward the spine and its pin group toward the channel between
 the rows, so the four groups meet near the middle of the spine:
 
@@ -423,21 +423,39 @@ the rows, so the four groups meet near the middle of the spine:
      - R180
      - east edge, north end
 
-The spine runs from the north edge, where the context port enters, to the south edge, where APB, clock,
-reset and test ports enter. The channel between the slice rows is a plain channel of at most 12 um
-(10.8 um as set) and carries the sequencer and status wiring to the spine.
+The spine runs from the north edge, where the context port enters, to the south edge, where the clock, reset
+and test ports enter. It is 44.3 um wide between the slices, 40 um between their halos. It holds the request
+fan-out registers, the return buffers and the north port registers, about 4,200 um2 of cells, and every wire
+between them and the slices' pins. The channel between the slice rows is a plain channel of at most 12 um
+(10.8 um as set) and carries the sequencer's wiring to the spine. A soft placement blockage keeps global
+placement out of it.
+
+The slices block M1 to M6 and M7 runs vertically, so no wire can cross a slice sideways. Every wire between
+the west band and the spine passes through the channel's mouth or the bands along the north and south edges,
+and the floorplan keeps those wires few. The registers that face the slices' scrub and statistics pins (the
+sequencer's scrub requests and dones, the status block's retry and pass inputs, 140 flops) are fixed in the
+west band beside the channel's mouth, so that their wires to the slices run along the channel. The status
+registers read mostly the sequencer and the DMA tracker, so the APB pins enter the south edge below the west
+band, and the status registers sit in the band with the state that they read.
 
 The tag table stands against the west core edge, mirrored so that its pins face east. The FLR and DMA port
 registers, the tag and counter pipeline and the sequencer sit in a band east of it, and the four counter
-SRAMs stand in one column at the far side of the band with their pins facing the tag table. The DMA
-budgets leave about a third of a cycle on each side, so this logic must stay within a few tens of microns
-of its pins, which enter the west edge over the tag table. The quiesce pins are at the west end of the
-north edge.
+SRAMs stand in one column at the far side of the band with their pins facing the tag table. The column is
+split around the channel's mouth, two memories below it and two above, because the memories block M2 to
+M4. The DMA budgets leave about a third of a cycle on each side, so this logic must stay within a few tens
+of microns of its pins, which enter the west edge over the tag table. The quiesce pins are at the west end
+of the north edge.
 
 The width follows from the west band (tag table, logic band and counter column with their halos, about
-57 um), two slices of 125 um with halos and the spine. The height follows from two slices of 115 um, their
-halos and the channel. Macros are placed R0, MX, MY or R180 only, on the manufacturing grid, with 2 um
+57 um), two slices of 128 um with halos and the spine. The height is three quarters of the width, which
+is more than two slices of 114 um, their halos and the channel, so a band of about 14 um runs along the
+north and south edges. Macros are placed R0, MX, MY or R180 only, on the manufacturing grid, with 2 um
 halos.
+
+A first top layout had a spine of 21.4 um between the slices, the APB pins over the spine and one counter
+column across the channel's mouth (R2 in runs/). Its spine could not hold its cells, which spilled into the
+channel and the margins, and the status read mux sat over the spine with most of its inputs in the west
+band. About 45 wires crossed the west slices sideways, and global routing did not converge.
 
 Slice
 -----
@@ -470,11 +488,22 @@ Wide registers (live queue and retry buffer entries, input buffers, output skids
 APB held data) are gated through the wrapper around the kit's ICG cell, whose test enable is ``scan_en``.
 A gated register has no enable multiplexer.
 
+The tree builder gives the leaves of a gated branch sinks that can spread over 100 um, and can leave a
+leaf's driver and its dummy loads 50 um from the sinks. Such leaves broke the clock pin slew limit in the
+first slice layout. After the tree is built, a leaf whose net spans more than 40 um (half perimeter) is
+split by halving its sinks across their longer side, each part beyond the first gets a copy of the leaf's
+driver fed from the same net, and the drivers and dummy loads are moved to their sinks. The number of
+stages to every sink stays the same.
+
 
 Scan
 ====
 
 Plain flops are replaced by scan flops and stitched by location into 20 chains that shift at 100 MHz.
+Once the clock tree is built, each chain is stitched again leaf by leaf, the nearest leaf next and the
+nearest flop within it, so that neighbours in a chain share a clock net. A chain keeps its flops and its
+last flop. In the slice this left 616 of 4,263 links between leaves, and hold repair after the tree then
+needed 1,292 buffers at a 15 ps margin, against 3,933 at 8 ps before.
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +771,8 @@ RTL freeze
 The RTL is frozen as of commit 831631a. The first full pass called for no RTL change: its gate-level
 failures came from the testbench's reset start, and the slice's unread ``test_mode`` is kept so that the
 partition's test interface stays complete. A later RTL change needs a reason from a report, a review or a
-failing test. The frozen floorplan uses these outlines.
+failing test. The frozen floorplan uses these outlines. The top's outline grew from 339.984 x 255.960 um
+after its first layout (R2), whose global routing did not converge, as described under Floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -758,7 +788,7 @@ failing test. The frozen floorplan uses these outlines.
      - 125.712 x 111.780
      - 14,052.1
    * - ``pluvialis_flr``
-     - 339.984 x 255.960
-     - 87,022.3
-     - 337.824 x 253.800
-     - 85,739.7
+     - 362.880 x 272.700
+     - 98,957.4
+     - 360.720 x 270.540
+     - 97,589.2

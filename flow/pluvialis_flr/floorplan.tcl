@@ -27,9 +27,9 @@ lassign [dict get $macro_size fakeram7_2048x39] tag_width tag_height
 lassign [dict get $macro_size fakeregfile_128x64] counter_width counter_height
 
 # Smallest outline at the aspect ratio that seats the cells at the target
-# utilization, no narrower than the west band, two slices and a spine as
-# wide as the port group that enters it, and no lower than two slice rows
-# with the channel between them.
+# utilization, no narrower than the west band, two slices and a spine of
+# the planned width or as wide as the port group that enters it, and no
+# lower than two slice rows with the channel between them.
 set core_area [expr {$blocked_area + $cell_area / $core_utilization}]
 set core_width [expr {sqrt($core_area / $core_aspect)}]
 set west_width [expr {$tag_width + $tag_band_width + $counter_width + 4 * $macro_halo}]
@@ -38,7 +38,7 @@ foreach layer $pin_layers {
   set pitch [[[[ord::get_db] getTech] findLayer $layer] getPitch]
   set pins_per_um [expr {$pins_per_um + $dbu / (2.0 * $pitch)}]
 }
-set spine_min [expr {[llength [get_ports ctx_*]] / $pins_per_um}]
+set spine_min [expr {max($spine_width, [llength [get_ports ctx_*]] / $pins_per_um)}]
 set core_width [expr {max($core_width, $west_width + 2 * ($slice_width + 2 * $macro_halo) + $spine_min)}]
 set core_width [expr {ceil($core_width / (8 * $site_width)) * 8 * $site_width}]
 set core_height [expr {max($core_width * $core_aspect, 2 * $slice_height + $row_channel)}]

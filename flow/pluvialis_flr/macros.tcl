@@ -52,19 +52,91 @@ set middle [expr {($core_bottom + $core_top) / 2}]
 set x [expr {$core_left + $macro_halo}]
 place_macro -macro_name [$tag_table getName] -location [list $x [expr {$middle - $tag_height / 2}]] -orientation MY
 
-# counter memories in one column, pins facing the tag table across the band
+# Counter memories in one column, pins facing the tag table across the band.
+# Two stand below the channel's mouth and two above it, a row apart, because
+# the memories block M2 to M4 and the mouth carries every wire between the
+# band and the spine.
 set x [expr {$x + $tag_width + 2 * $macro_halo + $tag_band_width}]
-set y [expr {$middle - 2 * $counter_height}]
-foreach inst $counters {
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set channel_bottom [expr {$south_row + $slice_height}]
+set locations [list [expr {$channel_bottom - 2 * $counter_height - $row_height}] \
+  [expr {$channel_bottom - $counter_height}] $north_row [expr {$north_row + $counter_height + $row_height}]]
+foreach inst $counters y $locations {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-  set y [expr {$y + $counter_height}]
 }
+
+# The registers that face the slices' scrub and statistics pins (the
+# sequencer's scrub requests and dones, the status block's retry and pass
+# inputs) are fixed in the west band at the channel's height, against the
+# gap in the counter column, so that their wires to the slices run along the
+# channel. Placed freely, they sat level with a slice, and their wires
+# crossed it. A fixed cell cannot move when repair resizes it, so each gets
+# a slot as wide as the widest scan flop.
+set band_left [expr {$core_left + $tag_width + 2 * $macro_halo}]
+set band_right [expr {$x - $macro_halo}]
+set channel_bottom [expr {$south_row + $slice_height}]
+set channel_top $north_row
+set names [lsort -dictionary [lmap inst [$block getInsts] {
+  set name [$inst getName]
+  expr {[[$inst getMaster] isSequential] && ([string match {u_sequencer.scrub_*} $name]
+    || [string match {u_status.retry_q*} $name] || [string match {u_status.pass_done_q*} $name]
+    || [string match {u_status.pass_cycles_q*} $name]) ? $name : [continue]}
+}]]
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+  set origin [$row getOrigin]
+  set y [expr {[lindex $origin 1] / double($dbu)}]
+  expr {$y >= $channel_bottom && $y + $row_height <= $channel_top ? [list [lindex $origin 1] $row] : [continue]}
+}]]
+set site_step [[[lindex $rows 0 1] getSite] getWidth]
+set slot 0
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match {SDFH*} [$master getName]]} {
+      set slot [expr {max($slot, [$master getWidth])}]
+    }
+  }
+}
+set row_index 0
+set right [expr {round($band_right * $dbu)}]
+foreach name $names {
+  set inst [$block findInst $name]
+  set width $slot
+  lassign [lindex $rows $row_index] y row
+  set left [expr {$right - $width}]
+  set left [expr {$left - ($left - [lindex [$row getOrigin] 0]) % $site_step}]
+  if {$left < round($band_left * $dbu)} {
+    incr row_index
+    if {$row_index >= [llength $rows]} {
+      error "the registers facing the slices do not fit beside the channel"
+    }
+    lassign [lindex $rows $row_index] y row
+    set right [expr {round($band_right * $dbu)}]
+    set left [expr {$right - $width}]
+    set left [expr {$left - ($left - [lindex [$row getOrigin] 0]) % $site_step}]
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left $y
+  $inst setPlacementStatus FIRM
+  set right $left
+}
+puts "registers facing the slices fixed beside the channel: [llength $names] in [expr {$row_index + 1}] rows"
 
 # halos kept free of cells
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [concat [dict values $slices] [list $tag_table] $counters] {
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# The channel between the slice rows is kept for the wiring from the west
+# band to the spine. The soft blockage keeps global placement out of it,
+# while repair buffers may still go there.
+set channel_bottom [expr {round(($south_row + $slice_height + $macro_halo) * $dbu)}]
+set channel_top [expr {round(($north_row - $macro_halo) * $dbu)}]
+foreach left [list $west_column $east_column] {
+  set blockage [odb::dbBlockage_create $block [expr {round(($left - $macro_halo) * $dbu)}] $channel_bottom \
+    [expr {round(($left + $slice_width + $macro_halo) * $dbu)}] $channel_top]
+  $blockage setSoft
 }
 
 save_stage 2_2_macros.odb

@@ -44,10 +44,12 @@ suppress_message PPL 70
 # spine and west band, from the placed slices and memories
 set spine_left 0
 set spine_right 1e9
+set band_right 1e9
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[string match {u_slice[02]} [$inst getName]]} {
     set spine_left [expr {max($spine_left, [$box xMax] / double($dbu))}]
+    set band_right [expr {min($band_right, [$box xMin] / double($dbu))}]
   } elseif {[string match {u_slice[13]} [$inst getName]]} {
     set spine_right [expr {min($spine_right, [$box xMin] / double($dbu))}]
   } elseif {[string match {u_tag_table[./]u_ram} [$inst getName]]} {
@@ -64,9 +66,14 @@ place_group [port_names {ctx_req_* ctx_rsp_*}] north $spine_left $spine_right $p
 # west: FLR and DMA ports over the tag table, reaching its band on M6
 place_group [port_names {flr_* dma_*}] west $tag_bottom $tag_top $west_pin_layers
 
-# south: APB, clocks, resets and test over the spine
-set south [port_names {apb_* clk rst_n scan_en test_mode scan_in* scan_out*}]
-place_group $south south $spine_left $spine_right $pin_layers
+# South: APB below the west band, where the status registers read the
+# sequencer and the DMA tracker, and clocks, resets and test over the spine.
+# With APB over the spine, the status read mux sat there and its inputs
+# from the west band crossed the slices, which no horizontal layer can.
+set apb [port_names {apb_*}]
+place_group $apb south [expr {[$die xMin] / double($dbu) + 2.0}] [expr {$band_right - 2.0}] $pin_layers
+set south [concat $apb [port_names {clk rst_n scan_en test_mode scan_in* scan_out*}]]
+place_group [lrange $south [llength $apb] end] south $spine_left $spine_right $pin_layers
 
 set placed [llength [concat [port_names {qsc_* ctx_* flr_* dma_*}] $south]]
 if {$placed != [llength [get_ports *]]} {

@@ -7,6 +7,12 @@ set core_utilization 0.55
 set core_aspect [expr {3.0 / 4.0}]
 set core_margin 1.08
 set row_channel 10.8
+
+# The spine carries the request fan-out, the return buffers and the north
+# port registers, about 4,200 um2 of cells, and every wire between them and
+# the slices. At 21 um it was filled beyond the placement density and spilled
+# cells into the channel and the margins, whose wires then crossed the slices.
+set spine_width 40.0
 set tag_band_width 20.0
 set macro_halo 2.0
 set tap_distance 25

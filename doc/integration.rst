@@ -116,53 +116,54 @@ aligned when the top mirrors the slice about the x axis. One pin assignment serv
 
 The budget of each slice pin is derived from the longest top-level route to that pin in any of the four
 placements. Each slice pin has half of the period (588 ps) on the top's side, counted from the mean clock
-arrival, and the slice keeps the rest. The table gives the top-side arrival measured on the placed top
-with ideal clocks. Figures for pins not yet measured are left open.
+arrival, and the slice keeps the rest. The budgets are held in all four placements: flat timing of both
+final netlists, with each level's extracted parasitics and the slice's in every placement (R5), gives the
+worst slack through each pin group below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 22 22 22
+   :widths: 18 8 14 30 30
 
    * - Pin group
      - Dir
      - Slice-side budget
-     - Top-side longest route
-     - Placement of the longest route
+     - Worst setup slack, func SS (placement)
+     - Worst hold slack, func FF (placement)
    * - ``req_*``
      - in
      - 588 ps
-     - 421 ps arrival (``u_router`` spine register to ``req_data``)
-     - slice 2 (R180), run P5
+     - +354.3 ps (slice 2 (R180))
+     - +36.1 ps (slice 0 (MY))
    * - ``scrub_req_*``
      - in
      - 588 ps
-     - not measured yet
-     - not measured yet
+     - +556.6 ps (slice 1 (R0))
+     - +96.9 ps (slice 0 (MY))
    * - ``rst_n``
      - in
      - 588 ps
-     - not measured yet
-     - not measured yet
+     - +699.4 ps (slice 1 (R0))
+     - +56.4 ps (slice 3 (MX))
    * - ``crd_*``
      - out
      - 588 ps
-     - not measured yet
-     - not measured yet
+     - +737.3 ps (slice 0 (MY))
+     - +86.5 ps (slice 2 (R180))
    * - ``rsp_*``
      - out
      - 588 ps
-     - not measured yet
-     - not measured yet
+     - +453.5 ps (slice 2 (R180))
+     - +67.7 ps (slice 0 (MY))
    * - ``scrub_done_*``
      - out
      - 588 ps
-     - not measured yet
-     - not measured yet
+     - +529.3 ps (slice 2 (R180))
+     - +152.3 ps (slice 0 (MY))
    * - ``stat_*``
      - out
      - 588 ps
-     - not measured yet
-     - not measured yet
+     - +557.1 ps (slice 1 (R0))
+     - +120.5 ps (slice 2 (R180))
 
 Every slice input is registered at its pin and every output is driven from a register, so each budget
 covers one wire segment and the boundary buffers.

@@ -3,8 +3,10 @@ Runs
 
 Runs P1 to P7 reached detailed placement and stopped there. Their timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates, 10% on the memories, the setup uncertainty, scan flops and clock gates in,
-and ideal clocks. Runs R1 to R3, after the table, go on from placement: R1 took the slice to GDS and
-sign-off, R2 the top into global routing, and R3 tried fixes on a copy of the slice.
+and ideal clocks. Runs R1 to R5, after the table, go on from placement: R1 took the slice to GDS and
+sign-off, R2 the top into global routing, R3 tried fixes on a copy of the slice, R4 took the slice with
+those fixes and the new clock-tree steps to sign-off, and R5 took the top with a new floorplan to GDS and
+its first sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +285,7 @@ so the tree needs balancing rather than patching.
 R4: the slice with leaf splitting and scan reordering
 ----------------------------------------------------
 
-R4 rebuilt ``ctx_slice`` from its floorplan with four changes: a row between the stacked translation
+R4 rebuilt ``ctx_slice`` from its floorplan at commit 26cf8cd with four changes: a row between the stacked translation
 macros and a port buffer on every stitched scan port (both tried in R3), and two steps after the clock
 tree. The first splits tree leaves whose net spans more than 40 um. In R1 the 61 slow clock pins sat on
 gated leaves whose driver had been left up to 50 um from its sinks, with the tree's dummy loads at the old
@@ -307,7 +309,7 @@ free of macros and halos, against 51.5% at placement.
 
    * - Figure
      - R1 (831631a)
-     - R4
+     - R4 (26cf8cd)
    * - setup slack, func, SS / TT / FF
      - +95.6 / +336.5 / +383.2 ps
      - +120.8 / +315.3 / +379.3 ps
@@ -335,3 +337,125 @@ free of macros and halos, against 51.5% at placement.
    * - SLVT share
      - 10.2%
      - 11.9%
+
+R5: the top with a wider spine, routed and signed off for the first time
+------------------------------------------------------------------------
+
+R5 took ``pluvialis_flr`` at commit 2967763 from synthesis to GDS with the R4 slice's views. R2 had shown
+that about 45 wires crossed the west slices sideways, where no horizontal layer is free, and that the
+21.4 um spine could not hold its cells. Short global routes (three iterations) of trial placements, each
+read for the nets in the overflowing gcells, led to the floorplan of R5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Overflow after 3 iterations
+     - Nets over a slice, mostly
+   * - R2 floorplan
+     - 8,591
+     - scrub requests, the status read mux
+   * - spine 44.3 um, soft blockage over the channel
+     - 15,570
+     - the status read mux (59 of 70 nets), APB over the spine
+   * - APB pins below the west band
+     - 9,366
+     - scrub requests and dones (40 of 42)
+   * - counter column split around the channel's mouth
+     - 10,927
+     - the same
+   * - scrub and statistics registers fixed beside the mouth (R5)
+     - 1,561
+     -
+
+The counter memories had closed the channel's mouth below M5, so the scrub wires found no way through it.
+In R5 global routing reached no overflow after 11 extra iterations, and detailed routing ended with no
+violations. Hold repair after the tree needed 4,134 buffers (13,688 in R2, which still missed by 62 ps).
+
+The first sign-off of the top shows the remaining faults, each a row in ``signoff/pending``:
+
+* The register tree reaches the west band late. The DMA and quiesce port registers hang on a branch whose
+  level-4 buffer drives a 131 ps wire, so they arrive 75 ps after the mean of the port registers. Hold
+  repair then put chains of 15 buffers on the DMA inputs, and setup misses by 60 ps on 23 of them::
+
+     Startpoint: dma_evt_queue[17] (input port clocked by clk)
+     Endpoint: u_dma.port_queue_q[17]$_DFF_P_
+     ...  -81.54   slack (VIOLATED)   (flow's final report, SS)
+
+* The shift constraints time ``scan_en`` against ``clk`` only, so the clock-crossing bound takes its paths
+  to the APB-domain flops, and the test bypass of the reset synchronizers makes ``rst_n`` to
+  ``qsc_ack_ready`` a path from pin to pin. Both are constraint faults.
+* 72 pins exceed the slew limit at SS, with no repair after detailed routing.
+* IR drop reaches 3.08% over slice 0 against the top's 2% share.
+* Three shorts of the M2 supply rails with the M2 obstructions of the tag table and a counter memory, where
+  rows at the channel's height were not cut at those macros. Fill and tap cells in the same rows lie in
+  the halos of two slices and two memories.
+* Every gate-level run stops at the first edge on an assertion of the slice RTL, which fires on the
+  randomized initial state before the top's registered reset reaches the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (R5, 2967763)
+     - Value
+   * - setup slack, func, SS
+     - -60.2 ps (23 DMA input endpoints)
+   * - hold slack, func and shift, FF
+     - -8.3 ps (5 quiesce inputs)
+   * - global route overflow, router violations
+     - 0 (11 extra iterations), 0
+   * - port-register skew, SS
+     - 77.5 ps against 58.8 ps
+   * - IR drop, VSS / VDD
+     - 3.08% / 2.98%
+   * - cells, final (hold buffers)
+     - 37,815 (4,526)
+   * - SLVT share
+     - 4.9%
+   * - die
+     - 362.880 x 272.700 um (4:3)
+
+The top's sign-off passes 20 checks, DRC (74 minutes on the assembled GDS) and LVS among them. Two
+failures were of the sign-off configuration and were mended after the run, and a run of those two checks
+alone (``--only structure,crossings``) then passed: the 29 write-data bits that no register stores are
+listed as unread inputs, and the APB handshake, its held data and the two resets have ``[[crossing]]``
+entries.
+
+Flat timing read both final netlists with the extracted parasitics of each level, the slice's in all four
+placements. Its first run stopped before any timing on a fault of the script (a list passed where one
+object was expected), and its second counted the tree's dummy loads and unread inputs, which drive no
+net, as unannotated. Once mended, every path through a slice's pins passes in both modes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup through a slice boundary
+     - Worst hold through a slice boundary
+     - Worst top path, setup / hold
+   * - func SS
+     - +80.0 ps
+     - +66.2 ps
+     - -97.5 / +1.6 ps
+   * - func TT
+     - +202.5 ps
+     - +53.4 ps
+     - +68.7 / +4.2 ps
+   * - func FF
+     - +276.1 ps
+     - +36.1 ps
+     - +151.6 / -4.9 ps
+   * - shift SS, TT, FF
+     - +1,593 ps or more
+     - +36.1 ps or more
+     - -5,027 ps (constraint faults) / -4.9 ps
+
+The top's failures in flat timing are those of its sign-off. With the slice's extracted capacitances
+multiplied by 100, the same script fails with boundary misses (setup -50,146 ps, hold -4,951 ps), so it
+was seen to fail on a bad input. The worst pin group is ``req_*`` of ``u_slice0`` for hold (+78.8 ps at
+SS) and of ``u_slice2`` for setup (+354.3 ps at SS).
+
+``make signoff`` was run from a clean checkout of 2967763 with an empty build folder and reached its
+verdict: the same layouts (37,815 top cells, 4.9% SLVT), the slice's sign-off failing only on the pending
+rows that R4 had since made obsolete and on its record, the top's as above, and flat timing stopped by the
+script fault that is mended since.

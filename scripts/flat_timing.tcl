@@ -29,7 +29,7 @@ read_verilog [need [file join $::env(FLAT_SLICE) layout final.v]]
 read_verilog [need [file join $::env(FLAT_TOP) layout final.v]]
 link_design pluvialis_flr
 
-set slices [lsort [get_full_name [get_cells -filter "ref_name == ctx_slice" *]]]
+set slices [lsort [lmap cell [get_cells -filter "ref_name == ctx_slice" *] {get_full_name $cell}]]
 if {[llength $slices] != 4} {
   failure "expected four slices, found [llength $slices]"
 }
@@ -51,19 +51,32 @@ set_propagated_clock [all_clocks]
 # every net of the slices and the top annotated
 set report [open $::env(FLAT_REPORT) w]
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 puts $report $annotation
-if {![regexp {(\d+) unannotated} $annotation -> unannotated]} {
+# Drivers that drive nothing (the tree's dummy loads, unread inputs) have
+# no parasitics to read and are left out.
+if {![regexp {(\d+) unannotated} $annotation -> listed]} {
   failure "no annotation summary"
-} elseif {$unannotated > 0} {
-  failure "$unannotated nets carry no parasitics"
+}
+set unannotated 0
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
+  incr unannotated
+}
+puts $report "unannotated drivers with loads: $unannotated of $listed"
+if {$unannotated > 0} {
+  failure "$unannotated nets with loads carry no parasitics"
 }
 
 # worst setup and hold, over all paths and over the paths through a slice's pins
 set boundary [get_pins -of_objects [get_cells $slices]]
 foreach {check path_delay} {setup max hold min} {
-  set worst [sta::worst_slack_cmd $path_delay]
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]
   set paths [find_timing_paths -path_delay $path_delay -through $boundary -group_path_count 1]
   set crossing [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
   puts $report [format "%s %s %s: worst %.1f ps, across a slice boundary %s ps" $mode $corner $check $worst $crossing]

@@ -39,3 +39,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds the scan enable and test mode low"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "ERROR, the only writable register, takes write data bits 2 to 0, and a write ignores the other bits, so synthesis keeps no flop for them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the reset pins reach the registers directly; shift holds both resets inactive"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_req", "u_status.apb_ack", "u_sequencer.qsc_ack_ready"]
+reason = "APB handshake: the request enters the core, and the acknowledgement and the core's alive flag return to the APB side, each through two stages; synthesis merged the alive flag with an equal register of the sequencer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_q"]
+to = ["u_status.error_q", "u_status.response_q"]
+reason = "address and write data held on the APB side while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.response_q"]
+to = ["u_apb.prdata", "u_apb.pslverr"]
+reason = "read data held by the core until the synchronized acknowledgement loads it on the APB side"

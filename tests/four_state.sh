@@ -26,7 +26,17 @@ for file in models/fakeregfile_128x64.sv tests/ICGx1_ASAP7_75t_R.sv tests/four_s
   [ -s "$file" ] || fail "missing $file"
 done
 rm -rf "$work"
-mkdir -p "$work"
+mkdir -p "$work/rtl"
+
+# Icarus cannot parse concurrent assertions with implication, so the copies
+# that it compiles leave every 'assert property' statement out.
+filtered=()
+for file in "${sources[@]}"; do
+  copy="$work/rtl/$(basename "$file")"
+  perl -0pe 's/assert\s+property\b[^;]*;//g' "$file" > "$copy"
+  filtered+=("$copy")
+done
+sources=("${filtered[@]}")
 
 # The kit memory models OR a write into the old word, so the copies store it
 # as it is. Their specify blocks are dropped because Icarus rejects them.

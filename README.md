@@ -9,19 +9,20 @@ return path and the APB registers, with five SRAMs. The hardened partition `ctx_
 contexts, MSI-X vectors and translation entries of 512 functions in six SRAMs, and is placed four times
 (R0, MY, MX, R180).
 
-![Routed slice, run R1](runs/ctx_slice_routed.png)
+![Routed top, run R5](runs/pluvialis_flr_routed.png)
 
-The picture shows the routed slice (run R1): the queue context and MSI-X pairs and the stacked
-translation macros, with the port logic in the band along the port edge. The placed top of run P7 is in
-runs/pluvialis_flr_placed.png.
+The picture shows the routed top (run R5): the four slices in two rows either side of the 44.3 um spine,
+the tag table against the west edge and the counter memories split around the mouth of the channel
+between the slice rows. The routed slice of run R1 is in runs/ctx_slice_routed.png.
 
-**Status: not signed off.** The RTL is frozen at `LIVE_QUEUE_DEPTH` = 12. The slice has been taken to
-GDS and through the whole sign-off run (R1): it passes 23 of the 27 checks that apply to it, and the four
-that fail are listed in `signoff/pending` with their figures. The top is placed with the routed slice's
-views and has a clock tree, but its global routing did not converge (R2), so it has no GDS, no sign-off
-run and no flat timing yet. Its congestion lies along the 21.4 um spine, which holds about 15,000 of the
-top's 31,242 placed cells, most of them the return buffers, while the slices block M1 to M6 and the
-top's M7 runs vertically, so no wire can leave the spine sideways over a slice.
+**Status: not signed off.** The RTL is frozen at `LIVE_QUEUE_DEPTH` = 12. Both levels are routed to GDS
+and have been through the whole sign-off run. The slice (R4) passes every check but hold at FF, which it
+misses by 1.9 ps on three input-port paths. The top (R5) routes without overflow or router violations on
+a new floorplan, and its first sign-off lists the faults that remain: the west band's port registers on a
+late branch of the clock tree (setup -60 ps on DMA inputs, hold -8 ps, port-register skew 77 ps), two
+faults of the shift-mode constraints, slew after routing, IR drop of 3.1% against the top's 2%, three
+supply shorts at the memories, and gate-level runs stopped by a slice assertion. Each is a row in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -31,28 +32,31 @@ bench check.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| setup, slice, func, SS with OCV | slack >= 0 at 1.176 ns | +95.6 ps (TT +336.5, FF +383.2) | R1, 831631a |
-| hold, slice, func and shift, FF | slack >= 0 | -3.0 ps on 4 scan inputs (SS +9.0, TT +3.7) | R1, 831631a |
-| setup, slice, shift, SS | slack >= 0 at 10 ns | +2,907 ps | R1, 831631a |
-| setup, top, func, SS with OCV | slack >= 0 at 1.176 ns | +48.5 ps placed (ideal clock); +0.8 ps after the tree (placement parasitics) | R2, 831631a |
-| hold, top, FF | slack >= 0 | -62 ps after the tree and 13,688 hold buffers (placement parasitics); not routed | R2, 831631a |
-| flat timing across both levels, all placements | no boundary path fails | not run: the top is not routed (`scripts/flat_timing.tcl` is ready) | R2, 831631a |
-| port budgets (north 530 ps, west 470/765 ps, APB half period) | as locked | slice: sign-off's sdc, constrained and slack checks pass on them; top: constraints accepted by the early sign-off | R1, 831631a; CI early run |
-| slice clock, insertion and skew (SS) | clock pin slew at most 60 ps (TT) | 242 to 348 ps, 105 ps spread, port registers within 49 ps of the mean; slew 124 ps on 61 pins | R1, 831631a |
-| partition utilization of the area free of macros and halos | 53% | 51.4% placed, 62.8% final (4,275 hold buffers) | P6, R1, 831631a |
-| top outline | about 4:3 | 339.98 x 255.96 um die (1.328) | R2, 831631a |
-| plain channel between slice rows | at most 12 um | 10.78 um | R2, 831631a |
-| SLVT share | at most 25% per level | slice 10.2% final, top 4.8% placed | R1, R2, 831631a |
-| static IR drop, slice | 1% | 0.40% (2.8 mV) | R1, 831631a |
-| static IR drop, top | 2% | not run: the top is not routed; its feed points are the chip's bumps over the M9 straps (`signoff/pluvialis_flr.bumps.toml`) | |
-| power, workload at 850 MHz | estimate | slice 35.6 mW (30.5 mW memories); top not run | R1, 831631a |
-| DRC, LVS, antennas | clean | slice: DRC 0, LVS pass, one router marker, no antenna rules in the kit; top not routed | R1, 831631a |
-| context read latency, idle | at most 9 cycles | 8 | R1 bench, 831631a |
-| sustained live accesses | at least 990 per 1,000 cycles | 1,000 | R1 bench, 831631a |
-| worst scrub pass | at most 1,024 cycles | 1,024 | R1 bench, 831631a |
+| setup, slice, func, SS with OCV | slack >= 0 at 1.176 ns | +120.8 ps (TT +315.3, FF +379.3) | R4, 26cf8cd |
+| hold, slice, func and shift, FF | slack >= 0 | -1.9 ps on 3 input-port paths (SS +12.7, TT +7.2) | R4, 26cf8cd |
+| setup, slice, shift, SS | slack >= 0 at 10 ns | +2,885 ps | R4, 26cf8cd |
+| setup, top, func, SS with OCV | slack >= 0 at 1.176 ns | -60.2 ps on 23 DMA inputs (TT +98.3, FF +164.7) | R5, 2967763 |
+| hold, top, func and shift, FF | slack >= 0 | -8.3 ps on 5 quiesce inputs (SS +1.6, TT +4.2) | R5, 2967763 |
+| setup, top, shift | slack >= 0 at 10 ns | -4.99 ns, two constraint faults (see open items) | R5, 2967763 |
+| flat timing across both levels, all placements | no boundary path fails | every boundary path passes in both modes at every corner (setup +80.0 ps SS, hold +36.1 ps FF, worst pin group of the four placements); top-internal paths fail as in sign-off | R5, 2967763 |
+| port budgets (north 530 ps, west 470/765 ps, APB half period) | as locked | slice: pass; top: DMA inputs miss (setup above) | R4, R5 |
+| port-register skew | at most 5% of the period (58.8 ps) | slice 43.5 ps; top 77.5 ps (29 of 481 registers over) | R4, R5 |
+| clock tree, insertion (SS) and skew | clock pin slew at most 60 ps (TT) | slice 244 ps, 67.2 ps, slew 38.3 ps; top 394 ps, 124.5 ps, slew 21.1 ps | R4, R5 |
+| partition utilization of the area free of macros and halos | 53% | 51.5% placed, 58.6% final (1,406 hold buffers) | R4, 26cf8cd |
+| top outline | about 4:3 | 362.88 x 272.70 um die (1.331) | R5, 2967763 |
+| plain channel between slice rows | at most 12 um | 10.82 um | R5, 2967763 |
+| SLVT share | at most 25% per level | slice 11.9%, top 4.9% (final) | R4, R5 |
+| static IR drop, slice | 1% | 0.30% (2.1 mV) | R4, 26cf8cd |
+| static IR drop, top | 2% | 3.08% (VSS), 2.98% (VDD), fed from the chip's bumps over the M9 straps | R5, 2967763 |
+| power, workload at 850 MHz | estimate | slice 35.5 mW (30.5 mW memories); top 180.9 mW (173.2 mW of it the slices' and memories' views) | R4, R5 |
+| DRC, LVS, antennas | clean | slice: DRC 0, LVS pass; top: DRC 0, LVS pass, router violations 0, 3 supply shorts at the memories; no antenna rules in the kit | R4, R5 |
+| gate-level simulation | the bench passes | slice: pass; top: every run stops on a slice assertion (see open items) | R4, R5 |
+| context read latency, idle | at most 9 cycles | 8 | R5 bench, 2967763 |
+| sustained live accesses | at least 990 per 1,000 cycles | 1,000 | R5 bench, 2967763 |
+| worst scrub pass | at most 1,024 cycles | 1,024 | R5 bench, 2967763 |
 | one slice at depth 4 and 12 (review R5) | one access per cycle | 995 and 1,000 per 1,000 cycles | `make sim-depth`, 682e583 |
-| cells, slice (estimate about 24,000) | estimate | 12,374 synthesized, 17,636 placed | R1, 831631a |
-| cells, top (estimate about 15,000) | estimate | 31,242 placed, 47,183 after the tree and hold repair | R2, 831631a |
+| cells, slice (estimate about 24,000) | estimate | 12,374 synthesized, 14,731 final | R4, 26cf8cd |
+| cells, top (estimate about 15,000) | estimate | 31,265 synthesized, 37,815 final (4,526 hold buffers) | R5, 2967763 |
 
 The slice is about half of its estimate even at the largest accepted queue depth, which is why the depth
 is 12. The top is about twice its estimate. Most of it is the per-slice return buffers (4 x 11 entries of
@@ -71,7 +75,7 @@ KLayout and Python 3. `make model` also uses Debian's `rumur`, which it installs
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks at both levels; the slice through global placement with its constraint and supply checks; the early sign-off of both levels; the floorplan, scan and SLVT checks of the placed slice |
 | `make sim`, `make sim-depth` | the testbench runs on the RTL; the single-slice workload at depths 4 and 12 |
 | `make model` | the Murphi models of the FLR messages and the slice pipeline (outside CI, about 12 minutes) |
-| `make layout` | both levels from a clean checkout to GDS, the slice and its views first (about 2.5 hours on 8 threads) |
+| `make layout` | both levels from a clean checkout to GDS, the slice and its views first (about 2 hours on 8 threads) |
 | `make signoff` | the layouts, then `signoff run` at both levels, flat timing in both modes at every corner, the slice's insertion delay and skew, and the floorplan, SLVT, scan-shift and four-state checks of the final netlists; outside CI |
 | `make scan-shift LEVEL=...`, `make four-state` | scan shift through every chain of a placed netlist; the four-state reset check of the RTL |
 
@@ -81,29 +85,34 @@ Documents: `doc/plan.rst` (the specification with its floorplan and clocking), `
 
 ## Open items and known weaknesses
 
-- The top is not routed (run R2). Global routing stayed in overflow along the spine, which holds about
-  15,000 cells (the return buffers' 4 x 11 x 146 bits most of them) in 21.4 um, while no wire can cross a
-  slice sideways. Moving or shrinking the return buffers' storage is the likely fix, and it is an RTL
-  change that R2 gives the reason for. The top therefore has no GDS, no assembled GDS with its four
-  partitions, no sign-off run, no power or IR drop figure and no flat timing. `make signoff` has not
-  been run from a clean checkout; R1 was made with its parts (`make layout-ctx_slice views-ctx_slice`,
-  `signoff run signoff/ctx_slice.toml`).
-- The top's clock tree spreads its register arrivals from 420 to 710 ps (slow corner, placement
-  parasitics). The tree builder put the clock gates and slices on one macro tree and balanced the
-  registers against it with 90 delay buffers, and hold repair then needed 13,688 buffers and still missed
-  by 62 ps. Most hold repairs at both levels are on scan inputs; the chains are stitched by location
-  before the tree and are not reordered by clock leaf after it.
-- Slice misses, each a row in `signoff/pending`: one router marker between the abutting translation
-  macros, hold at FF by 3 ps on four scan inputs, clock pin slew on 61 pins (124 ps against 60 at TT),
-  and an unbuffered `scan_out[3]`. The flow now leaves a row between the stacked macros (trial run R3:
-  routing clean) and gives every stitched scan port a port buffer. In R1 and R3 the scan ports had none
-  of their own, since they are unread or tied in the RTL; a scan input passed only where a hold buffer
-  happened to sit behind it. The final slice fills 62.8% of the area free of macros and halos against
-  the 53% outline target, because of its 4,275 hold buffers.
-- `scripts/flat_timing.tcl` and `scripts/bump_sources.tcl`'s feed points have not run against a routed
-  top, so neither has yet been seen to fail on a bad input.
-- The slice's pin budgets are held by the slice's own sign-off (setup and hold at every corner, with the
-  port budgets of the constraints), but not yet by flat timing in the four placements.
+- The top's register tree reaches the west band late (R5). The branch that serves the DMA and quiesce
+  port registers has a 131 ps wire behind its level-4 buffer, so those registers arrive about 75 ps after
+  the mean of the port registers. Hold repair then put chains of up to 15 buffers on the DMA inputs,
+  whose 765 ps budget leaves no room for them, and setup misses by 60 ps. The tree needs a branch of its
+  own for the west band, balanced to the spine, before the next routing. The tree builder's
+  `-obstruction_aware` and `-balance_levels` options are obsolete in the installed version.
+- The top's shift-mode constraints have two faults (R5): `scan_en` is timed against `clk` only, so the
+  one-period bound of the clock crossing takes its paths to the APB-domain flops, and the bypassed reset
+  synchronizers make `rst_n` to `qsc_ack_ready` a path from pin to pin. Holding the resets inactive and
+  timing `scan_en` against each clock in shift mode is the fix; it changes the top's constraints, so it
+  reruns the top.
+- There is no repair after detailed routing yet: 72 pins of the top exceed the slew limit at SS, and the
+  slice misses hold at FF by 1.9 ps on three input-port paths that had 15 ps at global routing. The closing
+  repairs belong in an ECO stage on the routed databases.
+- The top's IR drop is 3.08% against its 2% share, worst over slice 0: the M7 to M9 mesh over the slices
+  needs more straps or feed points.
+- Three shorts of M2 supply rails with the M2 obstructions of the tag table and a counter memory, at the
+  channel's height, and fill and tap cells in the halos of two slices and two memories: the top's rows are
+  not cut at those macros and halos everywhere.
+- Every gate-level run of the top stops at the first clock edge on a retry-buffer assertion in the slice
+  RTL, which fires on the randomized initial state before the top's registered reset reaches the slice.
+  The slice's own gate-level runs pass, because its netlist carries no assertions.
+- `make signoff` ran from a clean checkout of commit 2967763 (see runs/runs.rst, R5). That run and R5 used
+  a flat-timing script whose slice lookup failed before any timing; it is mended, and flat timing was run
+  again on the R5 outputs. The four-state check had failed since assertions with implication were added to
+  the RTL, because Icarus cannot parse them; it now compiles copies without them.
+- The final slice fills 58.6% of the area free of macros and halos (51.5% at placement), against the 53%
+  outline target, because of the clock tree and 1,406 hold buffers.
 - Mutants: the slice draws catch 28 of 30 and 18 of 20, the top's 27 of 30 and 19 of 20. The slice
   survivors are an inverted clock of an idle queue entry's gate, which a zero-delay simulation cannot
   see, and the reset of one age-matrix bit that is always rewritten before it is read; at the top, the

@@ -457,5 +457,6 @@ SS) and of ``u_slice2`` for setup (+354.3 ps at SS).
 
 ``make signoff`` was run from a clean checkout of 2967763 with an empty build folder and reached its
 verdict: the same layouts (37,815 top cells, 4.9% SLVT), the slice's sign-off failing only on the pending
-rows that R4 had since made obsolete and on its record, the top's as above, and flat timing stopped by the
-script fault that is mended since.
+rows that R4 had since made obsolete and on its record, the top's as above, flat timing stopped by the
+script fault that is mended since, and the four-state check stopped by Icarus on the RTL's concurrent
+assertions (mended since as well). The scan shift through every chain of both final netlists passed.

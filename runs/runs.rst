@@ -460,3 +460,47 @@ verdict: the same layouts (37,815 top cells, 4.9% SLVT), the slice's sign-off fa
 rows that R4 had since made obsolete and on its record, the top's as above, flat timing stopped by the
 script fault that is mended since, and the four-state check stopped by Icarus on the RTL's concurrent
 assertions (mended since as well). The scan shift through every chain of both final netlists passed.
+
+Sign-off figures by level and mode
+----------------------------------
+
+Worst slack (WNS), total negative slack (TNS) and hold at SS and FF from sign-off, register and port
+paths together, with extracted parasitics. Slice: R4 (26cf8cd). Top: R5 (2967763).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - WNS SS
+     - TNS SS
+     - WNS FF
+     - Hold SS
+     - Hold FF (TNS)
+   * - ``ctx_slice``, func
+     - +120.8 ps
+     - 0
+     - +379.3 ps
+     - +12.7 ps
+     - -1.9 ps (-2.3 ps, 3 endpoints)
+   * - ``ctx_slice``, shift
+     - +2,885 ps
+     - 0
+     - +3,735 ps
+     - +12.7 ps
+     - -1.9 ps (-2.3 ps, 3 endpoints)
+   * - ``pluvialis_flr``, func
+     - -60.2 ps
+     - -1,014 ps (23 endpoints)
+     - +164.7 ps
+     - +1.6 ps
+     - -8.3 ps (-21.6 ps, 5 endpoints)
+   * - ``pluvialis_flr``, shift
+     - -4,990 ps
+     - -438,540 ps (507 endpoints)
+     - -4,568 ps
+     - +1.6 ps
+     - -8.3 ps (-21.6 ps, 5 endpoints)
+
+Both levels: global route overflow 0, DRC 0, LVS pass, no antenna rules in the kit. The other figures per
+level (power, IR drop, cells, area, utilization, SLVT share) are in the tables of R4 and R5 and in the
+README.

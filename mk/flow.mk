@@ -25,9 +25,13 @@ STEP_SCRIPT_final = flow/scripts/final.tcl
 # settings of the stages from the clock tree on, and the scripts that a stage sources
 LATE_STEPS := 4_1_cts 4_2_repair 4_3_shift 5_1_global_route 5_2_detail_route final
 STEP_SOURCES_4_1_cts = flow/scripts/clock_leaf_split.tcl flow/scripts/scan_reorder.tcl
-step_settings = $(if $(filter $(2),$(LATE_STEPS)),flow/$(1)/route_settings.tcl) $(STEP_SOURCES_$(2))
+step_settings = $(if $(filter $(2),$(LATE_STEPS)),flow/$(1)/route_settings.tcl) $(STEP_SOURCES_$(2)) \
+  $(wildcard $(STEP_HOOKS_$(2)))
+STEP_HOOKS_4_1_cts = flow/$(1)/cts_hook.tcl
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# -j1: the stock Makefile builds 1_2_yosys.v and 1_2_yosys.sdc by one
+# ungrouped rule, so under a parallel make two synthesis runs share mem.json
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1)/orfs \
   RESULTS_DIR=$(CURDIR)/build/$(1)/orfs/results \
@@ -83,8 +87,10 @@ build/$(1)/synth.v: build/$(1)/stamps/synth.hash
 	$$(call orfs,$(1)) synth
 	cp build/$(1)/orfs/results/1_2_yosys.v $$@
 
-build/$(1)/stamps/2_1_floorplan.hash: build/$(1)/stamps/synth.hash build/$(1)/flow.env $$(STEP_INPUTS_$(1)) FORCE
-	$$(call content_stamp,build/$(1)/stamps/synth.hash build/$(1)/flow.env $$(STEP_INPUTS_$(1)) flow/$(1)/floorplan.tcl)
+# the netlist's content, not the RTL's: a change that synthesizes to the same
+# netlist (an assertion, a comment) stops at synthesis
+build/$(1)/stamps/2_1_floorplan.hash: build/$(1)/stamps/config.hash build/$(1)/synth.v build/$(1)/flow.env $$(STEP_INPUTS_$(1)) FORCE
+	$$(call content_stamp,build/$(1)/stamps/config.hash build/$(1)/synth.v build/$(1)/flow.env $$(STEP_INPUTS_$(1)) flow/$(1)/floorplan.tcl)
 
 build/$(1)/2_1_floorplan.odb: build/$(1)/stamps/2_1_floorplan.hash build/$(1)/synth.v
 	$$(call run_openroad,$(1),flow/$(1)/floorplan.tcl,2_1_floorplan)

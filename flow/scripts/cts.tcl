@@ -133,6 +133,12 @@ foreach target $targets {
 }
 global_connect
 
+# a level's own changes to its tree, before the scan chains follow the leaves
+set tree_hook [file join $flow_dir $level cts_hook.tcl]
+if {[file exists $tree_hook]} {
+  source $tree_hook
+}
+
 source [file join $flow_dir scripts scan_reorder.tcl]
 
 detailed_placement

@@ -26,11 +26,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fa
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Scan shift bypasses the reset synchronizers. The scan enable is left free
-# rather than held high: OpenSTA passes no clock edge through an ICG whose SE
-# is held at 1, which would leave every gated register untimed. Shift and
-# capture paths are both timed at the test clock rate.
+# Scan shift bypasses the reset synchronizers, so both resets are held
+# inactive, as the tester holds them while it shifts. The scan enable is left
+# free rather than held high: OpenSTA passes no clock edge through an ICG
+# whose SE is held at 1, which would leave every gated register untimed.
+# Shift and capture paths are both timed at the test clock rate.
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {rst_n apb_rst_n}]
 
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_clk]

@@ -182,7 +182,9 @@ SRAMs.
 Scan
 ====
 
-The block has 20 scan chains, shifted at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1.
+The block has 20 scan chains, shifted at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. Both resets
+must be held inactive while the chains shift, because ``test_mode`` bypasses the reset synchronizers. The
+tester drives ``scan_en`` against each shift clock, with half of that clock's period as its budget.
 
 .. list-table::
    :header-rows: 1

@@ -46,12 +46,6 @@ names = ["apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "ap
 reason = "ERROR, the only writable register, takes write data bits 2 to 0, and a write ignores the other bits, so synthesis keeps no flop for them"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the reset pins reach the registers directly; shift holds both resets inactive"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]

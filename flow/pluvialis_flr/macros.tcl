@@ -65,6 +65,11 @@ foreach inst $counters y $locations {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
 
+# Rows are cut at every macro and halo before the fixed registers go in,
+# because a row that holds a placed cell is left whole, and its supply rails
+# then run through the memories beside the channel.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # The registers that face the slices' scrub and statistics pins (the
 # sequencer's scrub requests and dones, the status block's retry and pass
 # inputs) are fixed in the west band at the channel's height, against the
@@ -85,7 +90,10 @@ set names [lsort -dictionary [lmap inst [$block getInsts] {
 set rows [lsort -integer -index 0 [lmap row [$block getRows] {
   set origin [$row getOrigin]
   set y [expr {[lindex $origin 1] / double($dbu)}]
-  expr {$y >= $channel_bottom && $y + $row_height <= $channel_top ? [list [lindex $origin 1] $row] : [continue]}
+  set box [$row getBBox]
+  expr {$y >= $channel_bottom && $y + $row_height <= $channel_top
+    && [$box xMin] < round($band_right * $dbu) && [$box xMax] >= round($band_right * $dbu)
+    ? [list [lindex $origin 1] $row] : [continue]}
 }]]
 set site_step [[[lindex $rows 0 1] getSite] getWidth]
 set slot 0

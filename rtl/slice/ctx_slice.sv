@@ -373,6 +373,18 @@ module ctx_slice #(
     .rsp_data(rsp_data)
   );
 
+  // Checks start after a first reset, because gate simulation starts from
+  // random states. The flag is a string, as synthesis builds a wire for a
+  // static bit even when only assertions read it, and removing that wire
+  // again reorders the netlist.
+  function logic after_reset();
+    static string first_reset = "";
+    if (!reset_n) begin
+      first_reset = "seen";
+    end
+    return reset_n && first_reset == "seen";
+  endfunction
+
   // ordering invariants
   for (genvar i = 0; i < LIVE_QUEUE_DEPTH; i++) begin : g_queue_check
     logic [SCRUB_ENTRIES-1:0] joined_match;
@@ -382,9 +394,7 @@ module ctx_slice #(
     end
 
     always_ff @(posedge clk) begin
-      if (reset_n) begin
-        assert (!queue_valid[i] || !(|joined_match));
-      end
+      assert (!after_reset() || !queue_valid[i] || !(|joined_match));
     end
   end
 
@@ -396,9 +406,7 @@ module ctx_slice #(
     end
 
     always_ff @(posedge clk) begin
-      if (reset_n) begin
-        assert (!retry_held[k] || |member_match);
-      end
+      assert (!after_reset() || !retry_held[k] || |member_match);
     end
   end
 

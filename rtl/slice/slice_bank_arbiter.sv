@@ -87,11 +87,18 @@ module slice_bank_arbiter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(live_use && live_refused));
-      assert (live_refused == (walk_needed && idle_cycles == 2'd3));
+  // checks start after a first reset, with a string flag that synthesis ignores
+  function logic after_reset();
+    static string first_reset = "";
+    if (!reset_n) begin
+      first_reset = "seen";
     end
+    return reset_n && first_reset == "seen";
+  endfunction
+
+  always_ff @(posedge clk) begin
+    assert (!after_reset() || !(live_use && live_refused));
+    assert (!after_reset() || live_refused == (walk_needed && idle_cycles == 2'd3));
   end
 
 endmodule

@@ -133,11 +133,18 @@ module slice_live_queue #(
   assign join_blocked = |blocked;
   assign entry_valid = valid;
 
+  // checks start after a first reset, with a string flag that synthesis ignores
+  function logic after_reset();
+    static string first_reset = "";
+    if (!reset_n) begin
+      first_reset = "seen";
+    end
+    return reset_n && first_reset == "seen";
+  endfunction
+
   // the live credits bound the occupancy
   always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!enqueue || |write_slot);
-    end
+    assert (!after_reset() || !enqueue || |write_slot);
   end
 
 endmodule

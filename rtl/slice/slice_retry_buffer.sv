@@ -158,11 +158,18 @@ module slice_retry_buffer #(
   assign entry_valid = valid;
   assign entry_held = valid & ~released;
 
+  // checks start after a first reset, with a string flag that synthesis ignores
+  function logic after_reset();
+    static string first_reset = "";
+    if (!reset_n) begin
+      first_reset = "seen";
+    end
+    return reset_n && first_reset == "seen";
+  endfunction
+
   // the retry credits bound the occupancy
   always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!insert || |write_slot);
-    end
+    assert (!after_reset() || !insert || |write_slot);
   end
 
 endmodule

@@ -184,11 +184,18 @@ module slice_scrub_set #(
     end
   end
 
+  // checks start after a first reset, with a string flag that synthesis ignores
+  function logic after_reset();
+    static string first_reset = "";
+    if (!reset_n) begin
+      first_reset = "seen";
+    end
+    return reset_n && first_reset == "seen";
+  endfunction
+
   // a join always finds a free entry because the top has eight sequencer slots
   always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!join_valid || |free);
-    end
+    assert (!after_reset() || !join_valid || |free);
   end
 
 endmodule

@@ -6,7 +6,7 @@ LIVE_QUEUE_DEPTH ?= 12
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 FLOW_STEPS := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_pdn 3_1_global 3_2_repair 3_3_detail \
-  4_1_cts 4_2_repair 4_3_shift 5_1_global_route 5_2_detail_route final
+  4_1_cts 4_2_repair 4_3_shift 5_1_global_route 5_2_detail_route 5_3_eco final
 STEP_SCRIPT_2_1_floorplan = flow/$(1)/floorplan.tcl
 STEP_SCRIPT_2_2_macros = flow/$(1)/macros.tcl
 STEP_SCRIPT_2_3_pins = flow/$(1)/pins.tcl
@@ -20,10 +20,11 @@ STEP_SCRIPT_4_2_repair = flow/scripts/cts_repair.tcl
 STEP_SCRIPT_4_3_shift = flow/scripts/shift_hold.tcl
 STEP_SCRIPT_5_1_global_route = flow/scripts/global_route.tcl
 STEP_SCRIPT_5_2_detail_route = flow/scripts/detail_route.tcl
+STEP_SCRIPT_5_3_eco = flow/scripts/eco.tcl
 STEP_SCRIPT_final = flow/scripts/final.tcl
 
 # settings of the stages from the clock tree on, and the scripts that a stage sources
-LATE_STEPS := 4_1_cts 4_2_repair 4_3_shift 5_1_global_route 5_2_detail_route final
+LATE_STEPS := 4_1_cts 4_2_repair 4_3_shift 5_1_global_route 5_2_detail_route 5_3_eco final
 STEP_SOURCES_4_1_cts = flow/scripts/clock_leaf_split.tcl flow/scripts/scan_reorder.tcl
 step_settings = $(if $(filter $(2),$(LATE_STEPS)),flow/$(1)/route_settings.tcl) $(STEP_SOURCES_$(2)) \
   $(wildcard $(STEP_HOOKS_$(2)))
@@ -92,7 +93,7 @@ build/$(1)/synth.v: build/$(1)/stamps/synth.hash
 build/$(1)/stamps/2_1_floorplan.hash: build/$(1)/stamps/config.hash build/$(1)/synth.v build/$(1)/flow.env $$(STEP_INPUTS_$(1)) FORCE
 	$$(call content_stamp,build/$(1)/stamps/config.hash build/$(1)/synth.v build/$(1)/flow.env $$(STEP_INPUTS_$(1)) flow/$(1)/floorplan.tcl)
 
-build/$(1)/2_1_floorplan.odb: build/$(1)/stamps/2_1_floorplan.hash build/$(1)/synth.v
+build/$(1)/2_1_floorplan.odb: build/$(1)/stamps/2_1_floorplan.hash
 	$$(call run_openroad,$(1),flow/$(1)/floorplan.tcl,2_1_floorplan)
 
 # GDS from the final DEF, merged with the cells' and macros' layouts by the stock flow

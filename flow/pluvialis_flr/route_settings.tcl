@@ -5,11 +5,15 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_leaf_span 40.0
+set clock_branch_reach 80.0
 set clock_tree_options {}
 
 # timing repair margins, in ps
 set setup_margin 15
-set hold_margin 8
+set hold_margin 12
+
+# test ports that the flow's constraints hold, repaired after routing
+set repair_held_ports {test_mode 0}
 
 # routing, with M8 and M9 left to the supply mesh
 set min_routing_layer M2

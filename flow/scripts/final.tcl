@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join $flow_dir $level route_settings.tcl]
 
 set ::clock_tree_built 1
-open_stage 5_2_detail_route.odb
+open_stage 5_3_eco.odb
 
 # fill and decap in the gaps of the rows
 filler_placement $fill_cells

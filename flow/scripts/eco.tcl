@@ -1,0 +1,175 @@
+source [file join [file dirname [info script]] open.tcl]
+source [file join $flow_dir $level route_settings.tcl]
+
+set ::clock_tree_built 1
+set ::env(FLOW_CORNERS) "slow fast"
+open_stage 5_2_detail_route.odb
+set_propagated_clock [all_clocks]
+
+file mkdir [file join $build_dir reports]
+set block [ord::get_db_block]
+
+# Extraction leaves data in the database that makes the detailed router
+# take every routed net for new (395,000 violations at the first pass).
+# Extract in a separate session from the saved database, and read the SPEF
+# into each corner, since extraction alone does not annotate timing.
+proc extract_routed {stage} {
+  global build_dir
+  set spef [file join $build_dir [file rootname $stage].spef]
+  exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) >@ stdout 2>@ stderr << "
+    read_db [file join $build_dir $stage]
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+  "
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_closure {stage} {
+  global build_dir
+  set setup [sta::worst_slack -max -corner slow]
+  set hold [sta::worst_slack -min -corner fast]
+  report_check_types -max_slew -max_capacitance -violators -scenes slow \
+    > [file join $build_dir reports eco_${stage}_slew.rpt]
+  set slew_misses [sta::max_slew_violation_count]
+  set cells [llength [[ord::get_db_block] getInsts]]
+  puts [format "eco %s: setup slow %.1f ps, hold fast %.1f ps, slew misses %d, cells %d" \
+    $stage $setup $hold $slew_misses $cells]
+}
+
+# routing layers and their reserved capacity
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+extract_routed 5_2_detail_route.odb
+report_closure before
+
+# placement and connections before repair
+set placed {}
+foreach inst [$block getInsts] {
+  set location [$inst getLocation]
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}$location [$inst getPlacementStatus]]
+}
+set connected {}
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getId]
+  }
+  dict set connected [$net getName] [lsort -integer $pins]
+}
+
+# Repair keeps the extracted parasitics of untouched nets and estimates the
+# changed ones. Trees built from the routed wires are broken (RSZ-0074), so
+# repair_design estimates by Steiner tree.
+global_route -start_incremental
+est::set_parasitics_src placement
+
+# Case analysis keeps repair off the nets of test ports held constant in
+# the flow's mode, though sign-off checks their slew in every mode, so
+# they are freed while repair_design runs.
+set held_ports [expr {[info exists repair_held_ports] ? $repair_held_ports : {}}]
+foreach {port value} $held_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design
+foreach {port value} $held_ports {
+  set_case_analysis $value [get_ports $port]
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin
+
+# Lock every cell that kept its master and place, so that only new and
+# resized cells move, then give the placer's status back.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    dict set moved $name 1
+    continue
+  }
+  lassign [dict get $placed $name] master x y status
+  if {[[$inst getMaster] getName] ne $master} {
+    dict set moved $name 1
+  } elseif {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $placed $name] 3]
+  }
+  if {[dict exists $placed $name] && [lrange [dict get $placed $name] 1 2] ne [$inst getLocation]} {
+    dict set moved $name 1
+  }
+}
+check_placement -verbose
+
+# nets whose pins changed lose their wires
+set rewired 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set pins {}
+  set changed 0
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getId]
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  set name [$net getName]
+  if {$changed || ![dict exists $connected $name] || [dict get $connected $name] ne [lsort -integer $pins]} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: [dict size $moved] cells new, resized or moved, $rewired nets to reroute"
+global_route -end_incremental -congestion_report_file [file join $build_dir reports congestion_eco.rpt]
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched; reroute such nets from scratch and run it again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc [file join $build_dir reports eco_drc.rpt] -drc_report_iter_step 5 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt == 3 || $pins eq ""} {
+    error "detailed_route: $message"
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [set net [$iterm getNet]] ne "NULL" && [$net getWire] ne "NULL"} {
+      puts "eco: rerouting [$net getName] for pin $pin"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+check_antennas
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+save_stage 5_3_eco.odb
+
+extract_routed 5_3_eco.odb
+report_closure after
+group_path -name inputs -from [all_inputs]
+group_path -name outputs -to [all_outputs]
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance slew} \
+  -format full_clock_expanded > [file join $build_dir reports eco_setup.rpt]
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout capacitance slew} \
+  -format full_clock_expanded > [file join $build_dir reports eco_hold.rpt]
+report_design_area

@@ -46,6 +46,9 @@ own-checks: build/ctx_slice/final.odb build/pluvialis_flr/final.odb
 	$(call record,scan_shift_ctx_slice,tests/scan_shift.sh ctx_slice build/ctx_slice/final.v)
 	$(call record,scan_shift_pluvialis_flr,tests/scan_shift.sh pluvialis_flr build/pluvialis_flr/final.v build/ctx_slice/final.v)
 	$(call record,four_state,tests/four_state.sh)
+	$(call record,bumps_current,BUMP_DB=build/pluvialis_flr/final.odb BUMP_OUT=$(SIGNOFF_OUT)/bumps.toml \
+	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl \
+	  && cmp $(SIGNOFF_OUT)/bumps.toml signoff/pluvialis_flr.bumps.toml && echo "the feed points match the final layout")
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)

@@ -9,15 +9,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps for the top's own cells, and a mesh on M7 to M9 over the
 # whole core. Vias above M6 get wider cut pitches than pdngen's default,
-# which breaks the via spacing rules of the deck.
+# which breaks the via spacing rules of the deck. M8 crosses the M7 straps
+# every 5.4 um, because M7 can be no wider than 0.544 um and the slices draw
+# about 2.4 W/mm2; M9 at 7.2 um puts two or three straps of each rail under
+# a 16 um bump. Both keep the 1 um between rails that wide M8 and M9 need.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -488,6 +488,13 @@ Wide registers (live queue and retry buffer entries, input buffers, output skids
 APB held data) are gated through the wrapper around the kit's ICG cell, whose test enable is ``scan_en``.
 A gated register has no enable multiplexer.
 
+At the top, the tree builder leaves its branch buffers in the channel between the slices. A branch whose
+loads lie beyond a slice then ends in one long wire to a single buffer: in R5 such a wire ran 230 um round
+the north-west slice and clocked the DMA and quiesce port registers 75 ps after the mean. After the tree is
+built, a buffer whose only load is a buffer more than 80 um away, which is itself more than 40 um from its
+own loads, is removed. The far buffer is moved to its loads and fed from the nearest branch one level up,
+and the wire left to the band makes up the stage that the path loses.
+
 The tree builder gives the leaves of a gated branch sinks that can spread over 100 um, and can leave a
 leaf's driver and its dummy loads 50 um from the sinks. Such leaves broke the clock pin slew limit in the
 first slice layout. After the tree is built, a leaf whose net spans more than 40 um (half perimeter) is
@@ -533,6 +540,13 @@ Slices carry rails on M1 and M2, straps on M5 and M6, and supply pins on M6. The
 straps for its own cells and a mesh on M7 to M9 over the whole core, whose M7 straps join the slices' M6
 pins. Memories are fed from the M5 straps that cross them. Signals use M1 to M6 in the slices and M1 to M7
 at the top, and M8 and M9 carry only power.
+
+The slices draw about 2.4 W/mm2, and M7 straps can be no wider than 0.544 um, so the current must reach M8
+within a few microns. M7 straps run every 10.8 um, M8 straps (1.6 um) every 5.4 um across them, and M9
+straps (1.6 um) every 7.2 um, with 1 um between the rails on M8 and M9 as the wide-metal rules require.
+The chip's supply bumps are modelled as 16 um pads every 43.2 um per rail, the two rails offset by half
+of that pitch, each landing on every strap of its rail beneath it. With M8 at 21.6 um (R5), the drop was
+3.1%.
 
 The static drop limit of 3% per rail is shared between the levels, since their drops add, as 2% for the top
 and 1% for the slice (14 mV and 7 mV at 0.7 V). The SRAM power taken for the analysis is an estimate.
@@ -771,7 +785,9 @@ RTL freeze
 The RTL is frozen as of commit 831631a. The first full pass called for no RTL change: its gate-level
 failures came from the testbench's reset start, and the slice's unread ``test_mode`` is kept so that the
 partition's test interface stays complete. A later RTL change needs a reason from a report, a review or a
-failing test. The frozen floorplan uses these outlines. The top's outline grew from 339.984 x 255.960 um
+failing test. One has been made since: the slice's assertions check only after a first reset, because the
+top's gate-level runs simulate the slice from its RTL from random states and stopped on them before the
+reset arrived (R5). The synthesized slice netlist is unchanged by it. The frozen floorplan uses these outlines. The top's outline grew from 339.984 x 255.960 um
 after its first layout (R2), whose global routing did not converge, as described under Floorplan.
 
 .. list-table::

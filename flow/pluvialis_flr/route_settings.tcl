@@ -12,8 +12,10 @@ set clock_tree_options {}
 set setup_margin 15
 set hold_margin 12
 
-# test ports that the flow's constraints hold, repaired after routing
+# after routing: test ports that the flow's constraints hold, repaired too,
+# and a new global route of every net around the repaired cells
 set repair_held_ports {test_mode 0}
+set eco_route_all 1
 
 # routing, with M8 and M9 left to the supply mesh
 set min_routing_layer M2

@@ -63,9 +63,15 @@ foreach net [$block getNets] {
 }
 
 # Repair keeps the extracted parasitics of untouched nets and estimates the
-# changed ones. Trees built from the routed wires are broken (RSZ-0074), so
-# repair_design estimates by Steiner tree.
-global_route -start_incremental
+# changed ones by Steiner tree, because global routes taken from the routed
+# wires are broken (RSZ-0074). On the top, resizing with an incremental
+# global route open stops with GRT-0703, and a route opened after repair
+# leaves new nets without guides, so there every net is routed globally
+# again after placement, which keeps the wires of the untouched ones.
+set route_all [expr {[info exists eco_route_all] && $eco_route_all}]
+if {!$route_all} {
+  global_route -start_incremental
+}
 est::set_parasitics_src placement
 
 # Case analysis keeps repair off the nets of test ports held constant in
@@ -132,7 +138,11 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $moved] cells new, resized or moved, $rewired nets to reroute"
-global_route -end_incremental -congestion_report_file [file join $build_dir reports congestion_eco.rpt]
+if {$route_all} {
+  global_route -congestion_iterations 50 -congestion_report_file [file join $build_dir reports congestion_eco.rpt]
+} else {
+  global_route -end_incremental -congestion_report_file [file join $build_dir reports congestion_eco.rpt]
+}
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that was not touched; reroute such nets from scratch and run it again.

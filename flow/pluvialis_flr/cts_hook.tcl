@@ -1,12 +1,13 @@
 # The tree builder leaves its branch buffers in the channel between the
-# slices, and a branch whose loads lie beyond a slice ends in one long wire
-# to a lone repair buffer, which repair leaves on the route rather than at
-# its loads. At the west band such a wire ran 230 um round the north-west
-# slice and clocked the DMA and quiesce port registers 75 ps after the mean.
-# The lone wire's driver is removed, the far buffer goes to the centre of its
-# loads, and a new buffer feeds it from the nearest branch one level above
-# the net that fed the removed driver. That path has one buffer fewer than
-# its neighbours, which the 80 to 90 um of wire left to the band makes up.
+# slices, and repair leaves its buffers on the route rather than at their
+# loads. A branch whose loads lie beyond a slice then ends in a long wire to
+# a buffer that stands far from its own loads: at the west band such wires
+# ran round the north-west slice and clocked the DMA and quiesce port
+# registers 75 to 125 ps after the mean. Such a buffer is taken off its net
+# (with the net's driver, when it was the only load), moved to the centre of
+# its loads, and fed by a new buffer from the nearest branch one level above
+# the net that fed it. That path has one buffer fewer than its neighbours,
+# which the wire left to the band makes up.
 set reach [expr {round($clock_branch_reach * $dbu)}]
 set span [expr {round($clock_leaf_span * $dbu)}]
 
@@ -23,31 +24,45 @@ proc net_depth {net} {
   return $depth
 }
 
-# lone loads far from their driver and from their own loads
-set branches {}
+proc input_loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+# Buffers that clock net repair put in (wire*, max_length*) on the register
+# tree's nets, far from their loads at the end of a long wire. The higher
+# branch buffers stand apart from their loads' centre by design.
+set stranded {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  if {![string match {*_clk_regs} [$net getName]]} continue
   set source [driver $net]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {$source eq "" || ![is_buffer $source] || [llength $loads] != 1} continue
-  set far [[lindex $loads 0] getInst]
-  if {![is_buffer $far]} continue
-  lassign [[$source findITerm Y] getAvgXY] found x y
-  lassign [[$far findITerm A] getAvgXY] found far_x far_y
-  if {abs($x - $far_x) + abs($y - $far_y) <= $reach} continue
-  set far_loads [lmap iterm [[[$far findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {![llength $far_loads]} continue
-  lassign [centre $far_loads] centre_x centre_y
+  if {$source eq "" || ![is_buffer $source]} continue
   set parent [[$source findITerm A] getNet]
+  if {$parent eq "NULL"} continue
   set above [driver $parent]
-  if {abs($centre_x - $far_x) + abs($centre_y - $far_y) > $span && $above ne "" && [is_buffer $above]} {
-    lappend branches [list $source $far $centre_x $centre_y]
+  if {$above eq "" || ![is_buffer $above] || [[$above findITerm A] getNet] eq "NULL"} continue
+  set loads [input_loads $net]
+  lassign [[$source findITerm Y] getAvgXY] found x y
+  foreach load $loads {
+    set far [$load getInst]
+    if {![is_buffer $far] || ![regexp {^(wire|max_length)[0-9]+$} [$far getName]]} continue
+    set far_net [[$far findITerm Y] getNet]
+    if {$far_net eq "NULL"} continue
+    set far_loads [input_loads $far_net]
+    if {![llength $far_loads]} continue
+    lassign [[$far findITerm A] getAvgXY] found far_x far_y
+    lassign [centre $far_loads] centre_x centre_y
+    set stray [expr {abs($centre_x - $far_x) + abs($centre_y - $far_y)}]
+    set run [expr {abs($x - $far_x) + abs($y - $far_y) + $stray}]
+    if {$stray > $span && $run > $reach} {
+      lappend stranded [list $source $far $centre_x $centre_y [expr {[llength $loads] == 1}]]
+    }
   }
 }
 
 set count 0
-foreach branch $branches {
-  lassign $branch source far x y
+foreach entry $stranded {
+  lassign $entry source far x y lone
   set parent [[$source findITerm A] getNet]
   set tap_level [[[driver $parent] findITerm A] getNet]
   set grandparent [tree_parent $tap_level 2]
@@ -83,11 +98,13 @@ foreach branch $branches {
   [$far findITerm A] connect $output
   $far setLocation [expr {round($x)}] [expr {round($y)}]
   puts "[$far getName] moved to its loads and fed from [$tap getName] by [$buffer getName],\
-    in place of [$source getName]"
+    [expr {$lone ? "in place of" : "no longer loading"}] [$source getName]"
 
-  set idle [[$source findITerm Y] getNet]
-  odb::dbInst_destroy $source
-  odb::dbNet_destroy $idle
+  if {$lone} {
+    set idle [[$source findITerm Y] getNet]
+    odb::dbInst_destroy $source
+    odb::dbNet_destroy $idle
+  }
   incr count
 }
 

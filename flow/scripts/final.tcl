@@ -16,8 +16,10 @@ write_def [file join $build_dir orfs results 6_final.def]
 
 # timing with extracted parasitics, slow corner
 set_propagated_clock [all_clocks]
+# extraction alone does not annotate timing, so the SPEF is read back
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file join $build_dir final.spef]
+read_spef [file join $build_dir final.spef]
 group_path -name inputs -from [all_inputs]
 group_path -name outputs -to [all_outputs]
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \

@@ -3,15 +3,15 @@ ctx_slice,bench_idle_read_latency,8
 ctx_slice,bench_live_per_kcycle,1000
 ctx_slice,bench_single_slice_per_kcycle,1000
 ctx_slice,bench_worst_scrub_pass_cycles,1024
-ctx_slice,cell_area_um2,2791.03
+ctx_slice,cell_area_um2,2797.81
 ctx_slice,core_area_um2,14052.1
 ctx_slice,die_area_um2,14569.7
 ctx_slice,excepted_endpoints,0
 ctx_slice,exceptions,1
-ctx_slice,hold_slack_ns,-0.001925
+ctx_slice,hold_slack_ns,0.002543
 ctx_slice,period_ns,1.176
-ctx_slice,power_mw,35.4901
-ctx_slice,setup_slack_ns,0.120801
+ctx_slice,power_mw,35.5009
+ctx_slice,setup_slack_ns,0.120707
 ctx_slice,synth_cells,12374
 ctx_slice,timed_endpoints,23131
-ctx_slice,wire_length_um,161833
+ctx_slice,wire_length_um,161916

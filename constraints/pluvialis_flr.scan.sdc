@@ -27,11 +27,3 @@ set_input_delay {*}$apb_outside -max $apb_scan_budget [get_ports {scan_in[3]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$apb_outside -max $apb_scan_budget [get_ports {scan_out[3]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[3]}]
-
-# The tester drives scan_en against each shift clock, so it carries the APB
-# budget as well, and the clock crossing bound, which is meant for the APB
-# handshake, does not take either of its cross-clock paths.
-set_input_delay {*}$apb_outside -max $apb_scan_budget -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks clk]

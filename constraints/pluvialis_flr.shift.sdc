@@ -27,10 +27,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Scan shift bypasses the reset synchronizers, so both resets are held
-# inactive, as the tester holds them while it shifts. The scan enable is left
-# free rather than held high: OpenSTA passes no clock edge through an ICG
-# whose SE is held at 1, which would leave every gated register untimed.
-# Shift and capture paths are both timed at the test clock rate.
+# inactive, as the tester holds them while it shifts. The flow leaves the
+# scan enable free rather than held high: OpenSTA passes no clock edge
+# through an ICG whose SE is held at 1, which would leave every gated
+# register untimed, so the flow times shift and capture paths at the test
+# clock rate. Sign-off holds it high in a file of its own.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports {rst_n apb_rst_n}]
 
@@ -57,16 +58,12 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max [expr {0.5 * $apb_period}] $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# Both resets are asserted asynchronously and released through reset_sync.
-# Their paths are bounded by one functional core period, with no hold check,
-# and the bound covers the whole path from the pin.
+# both resets, held inactive above
 set crossing_bound 1176
 set_input_delay {*}$core -max 0 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$apb -max 0 [get_ports apb_rst_n]
 set_input_delay {*}$apb -min 0 [get_ports apb_rst_n]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
-set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # APB transfers cross by a four-phase handshake with held data and two-flop
 # synchronizers, so a crossing path needs to settle within one functional

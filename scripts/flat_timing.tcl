@@ -41,7 +41,11 @@ foreach slice $slices {
 # The top's constraints of the mode, with the tree built. The slice's
 # memories get the same derate as in the slice's own constraints.
 set ::clock_tree_built 1
-foreach sdc [list pluvialis_flr.$mode.sdc pluvialis_flr.scan.sdc] {
+set top_sdc [list pluvialis_flr.$mode.sdc pluvialis_flr.scan.sdc]
+if {$mode eq "shift"} {
+  lappend top_sdc pluvialis_flr.shift_enable.sdc
+}
+foreach sdc $top_sdc {
   read_sdc [need [file join $project_dir constraints $sdc]]
 }
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]

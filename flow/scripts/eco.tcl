@@ -140,6 +140,17 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] cells new, resized or moved, $rewired nets to reroute"
 if {$route_all} {
   global_route -congestion_iterations 50 -congestion_report_file [file join $build_dir reports congestion_eco.rpt]
+
+  # The router stopped on pins without an access point (DRT-1231) when it
+  # ripped up nets whose wires it had kept, three times over on the top, so
+  # every signal net is routed afresh along its new guides.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 } else {
   global_route -end_incremental -congestion_report_file [file join $build_dir reports congestion_eco.rpt]
 }

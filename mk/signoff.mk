@@ -69,5 +69,5 @@ picture-%: build/%/final.odb
 	@mkdir -p build/picture
 	PICTURE_DB=$< PICTURE_DEF=build/picture/$*.def openroad -no_init -no_splash -exit scripts/layout_png.tcl
 	. build/$*/flow.env; klayout -zz -r scripts/layout_png.py -rd def_file=build/picture/$*.def \
-	  -rd lefs="$$TECH_LEF $$SC_LEF $$MACRO_LEFS" -rd out=runs/$*_routed.png -rd width=900 -rd height=700
+	  -rd lefs="$$TECH_LEF $$SC_LEF $$MACRO_LEFS" -rd out=runs/$*_routed.png -rd width=900 -rd height=700 -rd hide="M8 M9 V8 V9 Pad"
 .PHONY: picture-%

@@ -5,8 +5,9 @@ Runs P1 to P7 reached detailed placement and stopped there. Their timing is at t
 0.63 V, 100 C) with 5% derates, 10% on the memories, the setup uncertainty, scan flops and clock gates in,
 and ideal clocks. Runs R1 to R5, after the table, go on from placement: R1 took the slice to GDS and
 sign-off, R2 the top into global routing, R3 tried fixes on a copy of the slice, R4 took the slice with
-those fixes and the new clock-tree steps to sign-off, and R5 took the top with a new floorplan to GDS and
-its first sign-off.
+those fixes and the new clock-tree steps to sign-off, R5 took the top with a new floorplan to GDS and
+its first sign-off, and R6 took both levels through a new repair stage after routing, with the top's R5
+faults mended.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +461,72 @@ verdict: the same layouts (37,815 top cells, 4.9% SLVT), the slice's sign-off fa
 rows that R4 had since made obsolete and on its record, the top's as above, flat timing stopped by the
 script fault that is mended since, and the four-state check stopped by Icarus on the RTL's concurrent
 assertions (mended since as well). The scan shift through every chain of both final netlists passed.
+
+R6: a repair stage after routing, and the top's R5 faults mended
+----------------------------------------------------------------
+
+R6 rebuilt both levels with a new stage after detailed routing and the fixes that R5's sign-off called
+for. The slice ran from its floorplan again at 2b4041d. Its netlist and every database up to detailed
+routing came out byte-identical to R4 (the routed database has the same MD5), so the new stage is the
+slice's only change. The top ran at 0916d9a from its floorplan to the end of detailed routing, and its
+repair stage ran at d5f8efc (see below).
+
+The stage (``5_3_eco``) extracts the routed wires in a session of its own and reads the SPEF into the slow
+and fast corners, then runs ``repair_design``, setup repair and hold repair with the level's margins.
+Only new and resized cells are legalized, and the touched nets are routed again. Extraction in the
+router's session made ``detailed_route`` take every routed net for new (395,000 violations in the first
+pass), so it runs apart.
+
+Slice
+~~~~~
+
+The stage put in 93 hold buffers, and the router ended with no violations. The slice now signs off::
+
+   SIGNOFF PASS ctx_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Hold at FF on the three ``req_data`` input paths went from -1.9 to +2.5 ps. The stage's own extraction
+read these paths at +14.6 ps, 12 ps better than sign-off, so its margin of 15 ps left 2.5 ps. The
+slice's database and GDS were the same after a second run of the stage from the edited script.
+
+Top
+~~~
+
+Five changes went into the top, each from a cause that R5's reports showed.
+
+* Rows. ``tapcell`` leaves a row that holds a placed cell whole (ODB-0386). The 140 slice-facing registers
+  were fixed before the rows were cut, so 13 rows at the channel's height ran through the tag table, a
+  counter memory and two slice halos. The macro step now cuts the rows first.
+* Clock tree. The tree builder leaves branch buffers in the channel and repair buffers on the route. On
+  the new placement, ``clkbuf_4_11_0`` in the channel drove two repair buffers at the north edge, 230 um
+  round the north-west slice, and the DMA port registers came 125 ps after the mean (50 port registers
+  over the 58.8 ps limit, at placement). The tree hook moves each such stranded buffer to its loads and
+  feeds it from the nearest branch a level up. At placement, port registers over the limit fell from 50
+  to 11 and register skew from 184 to 115 ps (SS).
+* Shift constraints. Both resets are held inactive in shift, since test mode bypasses their
+  synchronizers. Sign-off's shift mode also holds ``scan_en`` high, in a file of its own: an input that
+  feeds both asynchronous domains cannot keep the locked 1.176 ns crossing bound from the pin and a port
+  budget of half the 10 ns test period. The flow's shift view keeps it free, to buffer its net and repair
+  hold on every path that it reaches.
+* Grid. M8 every 5.4 um and M9 every 7.2 um, in place of 21.6 um, and bumps that land on every strap
+  under their 16 um pads. With sign-off's own solver and one layer made ideal at a time, R5's drop was
+  mostly in M6 and M7 over the slices, which draw about 2.4 W/mm2.
+* Repair after routing, with ``test_mode`` freed from case analysis for ``repair_design``.
+
+The repair stage on the top failed at first. With an incremental global route open, resizing stopped
+with GRT-0703, so the top routes every net globally again after the locked placement. The detailed
+route that followed stopped three times on a pin without an access point (DRT-1231), each time in its
+second pass on a net whose wires it had kept, and the third attempt ended with 61 violations that 60
+passes did not clear::
+
+   [ERROR DRT-1231] Pin u_return.g_slice\[1\].u_buffer.g_entry\[6\].stored_q\[56\]$_DFF_P_/SI does not have access point
+   ...
+   [INFO DRT-0199]   Number of violations = 61.
+
+That database (R6a) passed sign-off's timing, but not its routing. The stage now removes every signal
+wire after the new global route (d5f8efc), and the router then ran as in the routing stage, to no
+violations in seven passes. This last stage ran from the R6 routed database in a separate folder, with
+the committed script; the working build's stamps still name the earlier script, and a clean rebuild of
+the stage was not run in this session.
 
 Sign-off figures by level and mode
 ----------------------------------

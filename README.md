@@ -9,20 +9,20 @@ return path and the APB registers, with five SRAMs. The hardened partition `ctx_
 contexts, MSI-X vectors and translation entries of 512 functions in six SRAMs, and is placed four times
 (R0, MY, MX, R180).
 
-![Routed top, run R5](runs/pluvialis_flr_routed.png)
+![Routed top, run R6](runs/pluvialis_flr_routed.png)
 
-The picture shows the routed top (run R5): the four slices in two rows either side of the 44.3 um spine,
-the tag table against the west edge and the counter memories split around the mouth of the channel
-between the slice rows. The routed slice of run R1 is in runs/ctx_slice_routed.png.
+The picture shows the routed top (run R6) without its M8 and M9 supply mesh: the four slices in two rows
+either side of the 44.3 um spine, the tag table against the west edge and the counter memories split
+around the mouth of the channel between the slice rows. The routed slice of run R6 is in
+runs/ctx_slice_routed.png.
 
 **Status: not signed off.** The RTL is frozen at `LIVE_QUEUE_DEPTH` = 12. Both levels are routed to GDS
-and have been through the whole sign-off run. The slice (R4) passes every check but hold at FF, which it
-misses by 1.9 ps on three input-port paths. The top (R5) routes without overflow or router violations on
-a new floorplan, and its first sign-off lists the faults that remain: the west band's port registers on a
-late branch of the clock tree (setup -60 ps on DMA inputs, hold -8 ps, port-register skew 77 ps), two
-faults of the shift-mode constraints, slew after routing, IR drop of 3.1% against the top's 2%, three
-supply shorts at the memories, and gate-level runs stopped by a slice assertion. Each is a row in
-`signoff/pending`.
+and have been through the whole sign-off run (R6). The slice signs off (`SIGNOFF PASS`). The top passes
+every check of sign-off but one: 34 pins at SS exceed the slew limit, all drivers of the request fan-out
+nets from the spine to the four slices. Flat timing across both levels passes at SS and TT and in shift
+mode, but at FF one path into slice 0 misses hold by 1.8 ps, and an output of the top misses by 5.9 ps
+against flat timing's own clock reference. The slice's final utilization (58.8%) is over its 53% target.
+Each is a row in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -75,9 +75,10 @@ KLayout and Python 3. `make model` also uses Debian's `rumur`, which it installs
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks at both levels; the slice through global placement with its constraint and supply checks; the early sign-off of both levels; the floorplan, scan and SLVT checks of the placed slice |
 | `make sim`, `make sim-depth` | the testbench runs on the RTL; the single-slice workload at depths 4 and 12 |
 | `make model` | the Murphi models of the FLR messages and the slice pipeline (outside CI, about 12 minutes) |
-| `make layout` | both levels from a clean checkout to GDS, the slice and its views first (about 2 hours on 8 threads) |
-| `make signoff` | the layouts, then `signoff run` at both levels, flat timing in both modes at every corner, the slice's insertion delay and skew, and the floorplan, SLVT, scan-shift and four-state checks of the final netlists; outside CI |
+| `make layout` | both levels from a clean checkout to GDS, the slice and its views first, each with a repair stage after routing (about 2.5 hours on 8 threads) |
+| `make signoff` | the layouts, then `signoff run` at both levels, flat timing in both modes at every corner, the slice's insertion delay and skew, the floorplan, SLVT, scan-shift and four-state checks of the final netlists, and a check that the committed feed points match the final layout; outside CI |
 | `make scan-shift LEVEL=...`, `make four-state` | scan shift through every chain of a placed netlist; the four-state reset check of the RTL |
+| `make bumps` | the chip's supply bumps over the final top, written as sign-off's feed points (signoff/pluvialis_flr.bumps.toml) |
 
 Documents: `doc/plan.rst` (the specification with its floorplan and clocking), `doc/interface.rst`
 (ports, registers and outcomes), `doc/integration.rst`, `doc/design_review.rst`. Runs are recorded in
@@ -85,34 +86,31 @@ Documents: `doc/plan.rst` (the specification with its floorplan and clocking), `
 
 ## Open items and known weaknesses
 
-- The top's register tree reaches the west band late (R5). The branch that serves the DMA and quiesce
-  port registers has a 131 ps wire behind its level-4 buffer, so those registers arrive about 75 ps after
-  the mean of the port registers. Hold repair then put chains of up to 15 buffers on the DMA inputs,
-  whose 765 ps budget leaves no room for them, and setup misses by 60 ps. The tree needs a branch of its
-  own for the west band, balanced to the spine, before the next routing. The tree builder's
-  `-obstruction_aware` and `-balance_levels` options are obsolete in the installed version.
-- The top's shift-mode constraints have two faults (R5): `scan_en` is timed against `clk` only, so the
-  one-period bound of the clock crossing takes its paths to the APB-domain flops, and the bypassed reset
-  synchronizers make `rst_n` to `qsc_ack_ready` a path from pin to pin. Holding the resets inactive and
-  timing `scan_en` against each clock in shift mode is the fix; it changes the top's constraints, so it
-  reruns the top.
-- There is no repair after detailed routing yet: 72 pins of the top exceed the slew limit at SS, and the
-  slice misses hold at FF by 1.9 ps on three input-port paths that had 15 ps at global routing. The closing
-  repairs belong in an ECO stage on the routed databases.
-- The top's IR drop is 3.08% against its 2% share, worst over slice 0: the M7 to M9 mesh over the slices
-  needs more straps or feed points.
-- Three shorts of M2 supply rails with the M2 obstructions of the tag table and a counter memory, at the
-  channel's height, and fill and tap cells in the halos of two slices and two memories: the top's rows are
-  not cut at those macros and halos everywhere.
-- Every gate-level run of the top stops at the first clock edge on a retry-buffer assertion in the slice
-  RTL, which fires on the randomized initial state before the top's registered reset reaches the slice.
-  The slice's own gate-level runs pass, because its netlist carries no assertions.
-- `make signoff` ran from a clean checkout of commit 2967763 (see runs/runs.rst, R5). That run and R5 used
-  a flat-timing script whose slice lookup failed before any timing; it is mended, and flat timing was run
-  again on the R5 outputs. The four-state check had failed since assertions with implication were added to
-  the RTL, because Icarus cannot parse them; it now compiles copies without them.
-- The final slice fills 58.6% of the area free of macros and halos (51.5% at placement), against the 53%
-  outline target, because of the clock tree and 1,406 hold buffers.
+- 34 pins of the top exceed the 320 ps slew limit at SS (worst 433 ps; TT and FF pass), all drivers of
+  the request fan-out nets that run about 180 um from the spine to the four slices (R6). The repair stage
+  after routing estimates the nets it may change by Steiner tree, which reads these routed nets below the
+  limit, so it left them. A repair with a slew margin on those nets is the next fix.
+- Flat timing at FF: one path into slice 0 (`u_router.spine_q[112]` to `u_ingress.s1_data[112]`) misses
+  hold by 1.8 ps. The slice keeps only +2.5 ps on its `req_data` inputs against its budget, and in flat
+  timing slice 0 is clocked about 30 ps later than slice 1. The top output `dma_cpl_func[8]` misses hold by
+  5.9 ps against flat timing's clock reference, the register nearest the mean of all 25,950 registers,
+  which the slices' registers put 35 ps later than the top's own reference. Sign-off of each level passes
+  hold. A wider hold margin on the slice's inputs is the next fix, and it reruns both levels.
+- The top's repair stage of R6 ran in a separate build folder from the R6 routed database, with the
+  committed script (d5f8efc). The working build's stamps name the script before that commit, and a clean
+  rebuild of that stage was not run in this session.
+- Sign-off's shift mode holds `scan_en` high, so it times the shift paths alone. An input that feeds both
+  asynchronous domains cannot keep the locked 1.176 ns crossing bound from its pin together with a port
+  budget of half the 10 ns test period. The flow's shift view leaves `scan_en` free. The timing of
+  `scan_en` itself into capture is not signed off.
+- The final slice fills 58.8% of the area free of macros and halos (51.5% at placement), against the 53%
+  outline target, because of the clock tree and 1,499 hold buffers.
+- The repair stage's own extraction reads the slice's input hold paths 12 ps better than sign-off does,
+  so its 15 ps margin left 2.5 ps at sign-off.
+- The top's tree hook picks the repair buffers it moves by the names that the tree builder gives them
+  (`wire*`, `max_length*`), and it depends on procedures of the tree step. Each move is printed in the
+  tree step's log.
+- The slice's assertion guard is repeated in five modules, each with its own flag.
 - Mutants: the slice draws catch 28 of 30 and 18 of 20, the top's 27 of 30 and 19 of 20. The slice
   survivors are an inverted clock of an idle queue entry's gate, which a zero-delay simulation cannot
   see, and the reset of one age-matrix bit that is always rewritten before it is read; at the top, the

@@ -773,11 +773,12 @@ testbench.
 Implementation status
 =====================
 
-The design is not signed off. The slice has been taken through its clock tree, routing and fill to GDS
-at ``LIVE_QUEUE_DEPTH`` = 12 and through sign-off. The top has been placed with the routed slice's views
-and given a clock tree, and its global routing has not yet converged. ``make signoff`` runs sign-off at
-both levels with flat timing and the project's own checks. The measured figures and the checks that still fail, each with the run and commit
-that made it, are kept in the README's table of targets, and the runs are recorded in runs/.
+The design is not signed off. Both levels have been taken through routing, a repair stage after routing,
+fill and GDS at ``LIVE_QUEUE_DEPTH`` = 12 and through sign-off (R6). The slice signs off. The top is open
+on 34 slew misses at SS on the request fan-out nets, and flat timing misses hold at FF on one path into
+slice 0. ``make signoff`` runs sign-off at both levels with flat timing and the project's own checks. The
+measured figures and the checks that still fail, each with the run and commit that made it, are kept in
+the README's table of targets, and the runs are recorded in runs/.
 
 RTL freeze
 ----------

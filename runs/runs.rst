@@ -528,11 +528,73 @@ violations in seven passes. This last stage ran from the R6 routed database in a
 the committed script; the working build's stamps still name the earlier script, and a clean rebuild of
 the stage was not run in this session.
 
+The top's sign-off of R6 passes 25 checks, DRC (70 minutes on the assembled GDS), LVS, IR drop, routing,
+gate-level simulation, port-register skew and the levels check among them. It failed only on the rows
+of ``signoff/pending`` that the run itself showed mended (removed since) and stays open on one item::
+
+   fail slew/func/SS: 34 pins over; worst _48323_/Y 0.4329 ns (at most 0.32), _48178_/Y 0.3747 ns (at most 0.32)
+
+The 34 pins drive the request fan-out nets from the spine to the four slices, about 180 um each. The
+repair stage estimates the nets that it may change by Steiner tree, which reads these routed nets below
+the limit, so it left them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - R5, 2967763
+     - R6, d5f8efc
+   * - setup slack, func, SS
+     - -60.2 ps (23 endpoints)
+     - +63.3 ps
+   * - hold slack, func and shift, FF
+     - -8.3 ps (5 endpoints)
+     - +9.1 ps
+   * - setup slack, shift, SS
+     - -4,990 ps
+     - +327.8 ps
+   * - port-register skew, SS
+     - 77.5 ps
+     - 53.7 ps
+   * - clock insertion and skew, SS
+     - 394 ps, 124.5 ps
+     - 405 ps, 91.5 ps
+   * - slew misses, SS
+     - 72 (worst 577 ps)
+     - 34 (worst 433 ps)
+   * - IR drop
+     - 3.08%
+     - 1.19%
+   * - supply shorts, cells in halos
+     - 3, 18,317
+     - 0, 0
+   * - router violations, DRC
+     - 0, 0
+     - 0, 0
+   * - cells, final
+     - 37,815
+     - 37,635
+   * - gate-level runs
+     - all stop on a slice assertion
+     - 24 of 24 pass
+
+Flat timing read both final netlists with each level's extracted parasitics, the slice's in all four
+placements. Every path passes at SS and TT in both modes and at FF in shift mode (worst boundary setup
++53.0 ps at SS, worst boundary hold +1.6 ps at FF in shift). At FF in func mode one boundary path misses
+hold by 1.8 ps, from ``u_router.spine_q[112]`` to ``u_ingress.s1_data[112]`` of slice 0, whose clock
+arrives about 30 ps later than slice 1's in flat timing while its own sign-off keeps only +2.5 ps on these
+inputs. The top output ``dma_cpl_func[8]`` misses hold by 5.9 ps there, against flat timing's reference
+register, which the slices' registers put 35 ps later than the top's own. Both are rows in
+``signoff/pending``. The own checks of the final netlists pass (floorplan of the top, SLVT share 11.8% and
+5.0%, scan shift through every chain of both levels, four-state, the feed points against the layout),
+but for the slice's final utilization of 58.8%.
+
+
 Sign-off figures by level and mode
 ----------------------------------
 
 Worst slack (WNS), total negative slack (TNS) and hold at SS and FF from sign-off, register and port
-paths together, with extracted parasitics. Slice: R4 (26cf8cd). Top: R5 (2967763).
+paths together, with extracted parasitics. Slice: R6 (9c8d3db). Top: R6 (d5f8efc).
 
 .. list-table::
    :header-rows: 1
@@ -542,32 +604,32 @@ paths together, with extracted parasitics. Slice: R4 (26cf8cd). Top: R5 (2967763
      - TNS SS
      - WNS FF
      - Hold SS
-     - Hold FF (TNS)
+     - Hold FF
    * - ``ctx_slice``, func
-     - +120.8 ps
+     - +120.7 ps
      - 0
-     - +379.3 ps
-     - +12.7 ps
-     - -1.9 ps (-2.3 ps, 3 endpoints)
+     - +379.4 ps
+     - +15.9 ps
+     - +2.5 ps
    * - ``ctx_slice``, shift
      - +2,885 ps
      - 0
      - +3,735 ps
-     - +12.7 ps
-     - -1.9 ps (-2.3 ps, 3 endpoints)
+     - +15.9 ps
+     - +2.5 ps
    * - ``pluvialis_flr``, func
-     - -60.2 ps
-     - -1,014 ps (23 endpoints)
-     - +164.7 ps
-     - +1.6 ps
-     - -8.3 ps (-21.6 ps, 5 endpoints)
+     - +63.3 ps
+     - 0
+     - +227.1 ps
+     - +20.2 ps
+     - +9.1 ps
    * - ``pluvialis_flr``, shift
-     - -4,990 ps
-     - -438,540 ps (507 endpoints)
-     - -4,568 ps
-     - +1.6 ps
-     - -8.3 ps (-21.6 ps, 5 endpoints)
+     - +327.8 ps
+     - 0
+     - +683.5 ps
+     - +20.2 ps
+     - +9.1 ps
 
 Both levels: global route overflow 0, DRC 0, LVS pass, no antenna rules in the kit. The other figures per
-level (power, IR drop, cells, area, utilization, SLVT share) are in the tables of R4 and R5 and in the
+level (power, IR drop, cells, area, utilization, SLVT share) are in the tables of R4 to R6 and in the
 README.

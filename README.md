@@ -32,31 +32,32 @@ bench check.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| setup, slice, func, SS with OCV | slack >= 0 at 1.176 ns | +120.8 ps (TT +315.3, FF +379.3) | R4, 26cf8cd |
-| hold, slice, func and shift, FF | slack >= 0 | -1.9 ps on 3 input-port paths (SS +12.7, TT +7.2) | R4, 26cf8cd |
-| setup, slice, shift, SS | slack >= 0 at 10 ns | +2,885 ps | R4, 26cf8cd |
-| setup, top, func, SS with OCV | slack >= 0 at 1.176 ns | -60.2 ps on 23 DMA inputs (TT +98.3, FF +164.7) | R5, 2967763 |
-| hold, top, func and shift, FF | slack >= 0 | -8.3 ps on 5 quiesce inputs (SS +1.6, TT +4.2) | R5, 2967763 |
-| setup, top, shift | slack >= 0 at 10 ns | -4.99 ns, two constraint faults (see open items) | R5, 2967763 |
-| flat timing across both levels, all placements | no boundary path fails | every boundary path passes in both modes at every corner (setup +80.0 ps SS, hold +36.1 ps FF, worst pin group of the four placements); top-internal paths fail as in sign-off | R5, 2967763 |
-| port budgets (north 530 ps, west 470/765 ps, APB half period) | as locked | slice: pass; top: DMA inputs miss (setup above) | R4, R5 |
-| port-register skew | at most 5% of the period (58.8 ps) | slice 43.5 ps; top 77.5 ps (29 of 481 registers over) | R4, R5 |
-| clock tree, insertion (SS) and skew | clock pin slew at most 60 ps (TT) | slice 244 ps, 67.2 ps, slew 38.3 ps; top 394 ps, 124.5 ps, slew 21.1 ps | R4, R5 |
-| partition utilization of the area free of macros and halos | 53% | 51.5% placed, 58.6% final (1,406 hold buffers) | R4, 26cf8cd |
-| top outline | about 4:3 | 362.88 x 272.70 um die (1.331) | R5, 2967763 |
-| plain channel between slice rows | at most 12 um | 10.82 um | R5, 2967763 |
-| SLVT share | at most 25% per level | slice 11.9%, top 4.9% (final) | R4, R5 |
-| static IR drop, slice | 1% | 0.30% (2.1 mV) | R4, 26cf8cd |
-| static IR drop, top | 2% | 3.08% (VSS), 2.98% (VDD), fed from the chip's bumps over the M9 straps | R5, 2967763 |
-| power, workload at 850 MHz | estimate | slice 35.5 mW (30.5 mW memories); top 180.9 mW (173.2 mW of it the slices' and memories' views) | R4, R5 |
-| DRC, LVS, antennas | clean | slice: DRC 0, LVS pass; top: DRC 0, LVS pass, router violations 0, 3 supply shorts at the memories; no antenna rules in the kit | R4, R5 |
-| gate-level simulation | the bench passes | slice: pass; top: every run stops on a slice assertion (see open items) | R4, R5 |
-| context read latency, idle | at most 9 cycles | 8 | R5 bench, 2967763 |
-| sustained live accesses | at least 990 per 1,000 cycles | 1,000 | R5 bench, 2967763 |
-| worst scrub pass | at most 1,024 cycles | 1,024 | R5 bench, 2967763 |
+| setup, slice, func, SS with OCV | slack >= 0 at 1.176 ns | +120.7 ps (TT +315.3, FF +379.4) | R6, 9c8d3db |
+| hold, slice, func and shift, FF | slack >= 0 | +2.5 ps (SS +15.9, TT +11.8) | R6, 9c8d3db |
+| setup, slice, shift, SS | slack >= 0 at 10 ns | +2,885 ps | R6, 9c8d3db |
+| setup, top, func, SS with OCV | slack >= 0 at 1.176 ns | +63.3 ps (TT +175.2 ps, FF +227.1 ps) | R6, d5f8efc |
+| hold, top, func and shift, FF | slack >= 0 | +9.1 ps (SS +20.2 ps, TT +16.6 ps) | R6, d5f8efc |
+| setup, top, shift | slack >= 0 at 10 ns | +327.8 ps at SS (FF +683.5 ps) | R6, d5f8efc |
+| flat timing across both levels, all placements | no boundary path fails | SS and TT pass in both modes, FF passes in shift; func FF: one boundary path -1.8 ps, one top output -5.9 ps (see open items); worst boundary setup +53.0 ps at SS | R6, d5f8efc |
+| port budgets (north 530 ps, west 470/765 ps, APB half period) | as locked | slice: pass; top: pass | R6 |
+| port-register skew | at most 5% of the period (58.8 ps) | slice 42.3 ps; top 53.7 ps | R6 |
+| clock tree, insertion (SS) and skew | clock pin slew at most 60 ps (TT) | slice 244 ps, 67.2 ps, slew 38.3 ps; top 405 ps, 91.5 ps, slew 42.4 ps | R6 |
+| partition utilization of the area free of macros and halos | 53% | 51.5% placed, 58.8% final (1,499 hold buffers) | R6, 9c8d3db |
+| top outline | about 4:3 | 362.88 x 272.70 um die (1.331) | R6, d5f8efc |
+| plain channel between slice rows | at most 12 um | 10.82 um | R6, d5f8efc |
+| SLVT share | at most 25% per level | slice 11.8%, top 5.0% (final) | R6 |
+| static IR drop, slice | 1% | 0.30% (2.1 mV) | R6, 9c8d3db |
+| static IR drop, top | 2% | 1.19%, fed from the chip's bumps over the M9 straps | R6, d5f8efc |
+| power, workload at 850 MHz | estimate | slice 35.5 mW (30.5 mW memories); top 180.9 mW (173.3 mW of it the slices' and memories' views) | R6 |
+| DRC, LVS, antennas | clean | slice: DRC 0, LVS pass; top: DRC 0, LVS pass, router violations 0; no antenna rules in the kit | R6 |
+| electrical, top | slew at most 320 ps | 34 pins over at SS, worst 433 ps (TT and FF pass) | R6, d5f8efc |
+| gate-level simulation | the bench passes | slice: pass; top: pass (24 runs from four starts each) | R6 |
+| context read latency, idle | at most 9 cycles | 8 | R6 bench, d5f8efc |
+| sustained live accesses | at least 990 per 1,000 cycles | 1,000 | R6 bench, d5f8efc |
+| worst scrub pass | at most 1,024 cycles | 1,024 | R6 bench, d5f8efc |
 | one slice at depth 4 and 12 (review R5) | one access per cycle | 995 and 1,000 per 1,000 cycles | `make sim-depth`, 682e583 |
-| cells, slice (estimate about 24,000) | estimate | 12,374 synthesized, 14,731 final | R4, 26cf8cd |
-| cells, top (estimate about 15,000) | estimate | 31,265 synthesized, 37,815 final (4,526 hold buffers) | R5, 2967763 |
+| cells, slice (estimate about 24,000) | estimate | 12,374 synthesized, 14,824 final | R6, 9c8d3db |
+| cells, top (estimate about 15,000) | estimate | 31,265 synthesized, 37,635 final | R6, d5f8efc |
 
 The slice is about half of its estimate even at the largest accepted queue depth, which is why the depth
 is 12. The top is about twice its estimate. Most of it is the per-slice return buffers (4 x 11 entries of

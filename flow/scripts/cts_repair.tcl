@@ -5,10 +5,11 @@ source [file join $flow_dir $level route_settings.tcl]
 # it in place, at both corners.
 set ::clock_tree_built 1
 set ::env(FLOW_CORNERS) "slow fast"
-open_stage 4_1_cts.odb
+open_stage 4_1_cts.odb -defer
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_port_budgets
 
 repair_design {*}$design_margins
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10

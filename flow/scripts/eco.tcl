@@ -3,7 +3,7 @@ source [file join $flow_dir $level route_settings.tcl]
 
 set ::clock_tree_built 1
 set ::env(FLOW_CORNERS) "slow fast"
-open_stage 5_2_detail_route.odb
+open_stage 5_2_detail_route.odb -defer
 set_propagated_clock [all_clocks]
 
 file mkdir [file join $build_dir reports]
@@ -45,6 +45,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 extract_routed 5_2_detail_route.odb
+read_port_budgets
 report_closure before
 
 # placement and connections before repair
@@ -116,6 +117,93 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# Kept wires that cross a pin of a changed cell on M1 or M2 go, so that the
+# router can reach the pin. So do kept wires broken on one of their own pins:
+# the router reads the break as a pin connection, and where a routing window
+# begins at the break with the pin's access points outside, it stops with
+# DRT-1231 (R6, a scan flop's SI pin on M2 across a window's edge).
+set bin [$block micronsToDbu 5.0]
+set covered {}
+foreach name [dict keys $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+      for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+        dict lappend covered "$i $j" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set decoder [odb::dbWireDecoder]
+set path_starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set blocking {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set ends {}
+  set joints {}
+  set previous {}
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set ext {}
+    if {$opcode in $path_starts} {
+      set previous {}
+      continue
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y ext
+    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } else {
+      continue
+    }
+    set layer [$decoder getLayer]
+    if {$ext eq "0"} {
+      lappend ends [list [$layer getName] $x $y]
+    }
+    lassign [concat $previous $x $y $layer] px py player
+    if {$player eq $layer && ($px != $x || $py != $y)} {
+      dict incr joints [list [$layer getName] $px $py]
+      dict incr joints [list [$layer getName] $x $y]
+    }
+    set previous [list $x $y $layer]
+    if {[$layer getRoutingLevel] > 2} {
+      continue
+    }
+    for {set i [expr {min($px, $x) / $bin}]} {$i <= max($px, $x) / $bin} {incr i} {
+      for {set j [expr {min($py, $y) / $bin}]} {$j <= max($py, $y) / $bin} {incr j} {
+        if {![dict exists $covered "$i $j"]} {
+          continue
+        }
+        foreach pin [dict get $covered "$i $j"] {
+          lassign $pin x0 y0 x1 y1
+          if {min($px, $x) <= $x1 && max($px, $x) >= $x0 && min($py, $y) <= $y1 && max($py, $y) >= $y0} {
+            dict set blocking $name 1
+          }
+        }
+      }
+    }
+  }
+  foreach point $ends {
+    if {![dict exists $joints $point] || [dict get $joints $point] < 2} {
+      continue
+    }
+    lassign $point layer x y
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+        dict set blocking $name 1
+      }
+    }
+  }
+}
+
 # nets whose pins changed lose their wires
 set rewired 0
 foreach net [$block getNets] {
@@ -132,7 +220,8 @@ foreach net [$block getNets] {
     }
   }
   set name [$net getName]
-  if {$changed || ![dict exists $connected $name] || [dict get $connected $name] ne [lsort -integer $pins]} {
+  if {$changed || [dict exists $blocking $name] || ![dict exists $connected $name]
+      || [dict get $connected $name] ne [lsort -integer $pins]} {
     odb::dbWire_destroy $wire
     incr rewired
   }
@@ -140,17 +229,6 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] cells new, resized or moved, $rewired nets to reroute"
 if {$route_all} {
   global_route -congestion_iterations 50 -congestion_report_file [file join $build_dir reports congestion_eco.rpt]
-
-  # The router stopped on pins without an access point (DRT-1231) when it
-  # ripped up nets whose wires it had kept, three times over on the top, so
-  # every signal net is routed afresh along its new guides.
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
 } else {
   global_route -end_incremental -congestion_report_file [file join $build_dir reports congestion_eco.rpt]
 }

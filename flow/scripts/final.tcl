@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join $flow_dir $level route_settings.tcl]
 
 set ::clock_tree_built 1
-open_stage 5_3_eco.odb
+open_stage 5_3_eco.odb -defer
 
 # fill and decap in the gaps of the rows
 filler_placement $fill_cells
@@ -20,6 +20,7 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file join $build_dir final.spef]
 read_spef [file join $build_dir final.spef]
+read_port_budgets
 group_path -name inputs -from [all_inputs]
 group_path -name outputs -to [all_outputs]
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \

@@ -3,7 +3,7 @@ source [file join $flow_dir $level route_settings.tcl]
 
 set ::clock_tree_built 1
 set ::env(FLOW_CORNERS) "slow fast"
-open_stage 4_3_shift.odb
+open_stage 4_3_shift.odb -defer
 set_propagated_clock [all_clocks]
 
 # routing layers and their reserved capacity
@@ -19,6 +19,7 @@ global_route -congestion_iterations 50 -verbose \
 
 # repair with global-route parasitics
 estimate_parasitics -global_routing
+read_port_budgets
 repair_design {*}$design_margins
 global_route -start_incremental
 detailed_placement

@@ -7,10 +7,11 @@ source [file join $flow_dir $level route_settings.tcl]
 set flow_sdc [lmap sdc $flow_sdc {string map {.func. .shift.} $sdc}]
 set ::clock_tree_built 1
 set ::env(FLOW_CORNERS) "slow fast"
-open_stage 4_2_repair.odb
+open_stage 4_2_repair.odb -defer
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_port_budgets
 
 repair_design {*}$design_margins
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40

@@ -8,15 +8,17 @@ proc set_driving_cell {args} {}
 set stage $::env(FLOW_VIEW_STAGE)
 if {$stage eq "final"} {
   set ::clock_tree_built 1
-  open_stage final.odb
+  open_stage final.odb -defer
   set_propagated_clock [all_clocks]
   # Extraction alone leaves the timing on ideal wires: the R6 views carried
   # 60% of the slice's clock insertion, so the top's tree clocked the slices
   # late. The final stage's SPEF is read instead.
   read_spef [file join $build_dir final.spef]
+  read_port_budgets
 } else {
-  open_stage $stage.odb
+  open_stage $stage.odb -defer
   estimate_parasitics -placement
+  read_port_budgets
 }
 
 file mkdir [file join $build_dir views]

@@ -3,32 +3,32 @@ ctx_slice,bench_idle_read_latency,8
 ctx_slice,bench_live_per_kcycle,1000
 ctx_slice,bench_single_slice_per_kcycle,1000
 ctx_slice,bench_worst_scrub_pass_cycles,1024
-ctx_slice,cell_area_um2,2783.5
+ctx_slice,cell_area_um2,2796.55
 ctx_slice,core_area_um2,13644.8
 ctx_slice,die_area_um2,14155.4
 ctx_slice,excepted_endpoints,0
 ctx_slice,exceptions,1
-ctx_slice,hold_slack_ns,0.002456
+ctx_slice,hold_slack_ns,0.011968
 ctx_slice,period_ns,1.176
-ctx_slice,power_mw,35.558
-ctx_slice,setup_slack_ns,0.062848
+ctx_slice,power_mw,35.6264
+ctx_slice,setup_slack_ns,0.07657
 ctx_slice,synth_cells,12374
 ctx_slice,timed_endpoints,23131
-ctx_slice,wire_length_um,170248
+ctx_slice,wire_length_um,170991
 pluvialis_flr,bench_idle_read_latency,8
 pluvialis_flr,bench_live_per_kcycle,1000
 pluvialis_flr,bench_single_slice_per_kcycle,1000
 pluvialis_flr,bench_worst_scrub_pass_cycles,1024
-pluvialis_flr,cell_area_um2,6144.62
+pluvialis_flr,cell_area_um2,6096.13
 pluvialis_flr,core_area_um2,97589.2
 pluvialis_flr,die_area_um2,98957.4
 pluvialis_flr,excepted_endpoints,300
 pluvialis_flr,exceptions,15
-pluvialis_flr,hold_slack_ns,0.011348
+pluvialis_flr,hold_slack_ns,0.010215
 pluvialis_flr,max_delays_ns,1.176
 pluvialis_flr,period_ns,1.176
-pluvialis_flr,power_mw,181.867
-pluvialis_flr,setup_slack_ns,-0.016231
+pluvialis_flr,power_mw,181.907
+pluvialis_flr,setup_slack_ns,0.02671
 pluvialis_flr,synth_cells,31265
 pluvialis_flr,timed_endpoints,38803
-pluvialis_flr,wire_length_um,342196
+pluvialis_flr,wire_length_um,339888

@@ -5,8 +5,8 @@ Pluvialis-FLR Integration Notes
 Pluvialis-FLR is delivered as one hard block, ``pluvialis_flr``, that contains four placements of the
 hardened partition ``ctx_slice``. These notes give what chip integration needs to place it, clock it, power
 it and connect it. The ports and their rules are in the Pluvialis-FLR Interface Specification. Every
-measured figure names the run that it comes from. The figures below are from R7, whose top is not yet
-signed off. A figure that R7 did not measure keeps its R6 label.
+measured figure names the run that it comes from. The figures below are from R8, which signs off at both
+levels. A figure that R8 did not measure keeps the label of the run that did.
 
 
 Outline and placements
@@ -31,7 +31,7 @@ Both levels are rectangles with their origin at the lower left corner of the die
      - (1.080, 1.080) to (126.792, 109.620)
      - 14,155.4 um2
 
-The slices are placed as below in the final top database (R7). The location is the lower left corner of the
+The slices are placed as below in the final top database (R8). The location is the lower left corner of the
 placed box, as in DEF, whatever the orientation. Each slice keeps a halo of 2 um free of the top's cells.
 
 .. list-table::
@@ -77,7 +77,7 @@ Top
 Every signal pin is on the north, west or south edge. The east edge has none. North and south pins
 alternate between M5 (0.024 um wide, 0.192 um deep) and M7 (0.032 um wide, 0.256 um deep). West pins are
 on M6 (0.032 um wide, 0.256 um deep), which crosses the tag table to the band of logic beside it. The spans
-are along the edge, from the die's lower left corner (final top database, R7).
+are along the edge, from the die's lower left corner (final top database, R8).
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,7 @@ Every ``ctx_slice`` pin is on M4 (0.024 um wide, 0.192 um deep), on the edge tha
 half of that edge nearest the channel between the slice rows. One pin assignment serves all four placements,
 mirrored where the floorplan mirrors, because the M4 tracks stay aligned when the top mirrors the slice
 about the x axis. In the R0 frame the pins are on the west edge, in this order from the south end (final
-slice database, R7):
+slice database, R8):
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ insertion delay inside the block then cancels against an external clock of the s
 Every data and valid input is registered at its pin and every output is driven from a register. The ready
 inputs of the output channels (``ctx_rsp_ready``, ``qsc_req_ready``, ``flr_done_ready``) reach only the
 load enable of an output register inside the budget. The neighbours' registers on these paths must be
-clocked with the latency that the block's reference register sees from the ``clk`` pin (R7: 516.9 ps at
+clocked with the latency that the block's reference register sees from the ``clk`` pin (R8: 506.0 ps at
 SS, see Clocks). This matters most for the DMA engine, whose budget leaves about a third of a cycle on
 each side. Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output with a 5 fF load,
 so a weaker driver or a load above 5 fF needs a buffer at the chip level.
@@ -291,13 +291,13 @@ over the whole core height.
 
 The drop was analysed with the chip's supply bumps modelled as 16 um pads every 43.2 um per rail in both
 directions, the two rails offset by half of that pitch. Each pad lands on every M9 strap of its rail that
-lies under it, at three points 6 um apart. Over the R7 layout that is 54 bumps for ``VDD`` (468 points)
+lies under it, at three points 6 um apart. Over the R8 layout that is 54 bumps for ``VDD`` (468 points)
 and 48 for ``VSS`` (432 points). ``make bumps`` writes them from the final top layout as sign-off's feed
 points (signoff/pluvialis_flr.bumps.toml), and ``make signoff`` checks that the committed points match the
 final layout. A chip bump map with a coarser pitch, or bumps that land on fewer straps, needs the analysis
 run again.
 
-The workload run of sign-off draws 181.9 mW at 850 MHz at the typical corner (R7), about 260 mA in each
+The workload run of sign-off draws 181.9 mW at 850 MHz at the typical corner (R8), about 260 mA in each
 rail at 0.7 V. Each slice takes 35.6 mW of it, 30.5 mW of that in its memories, and the top's five memories
 take 31.3 mW. The memory power is an estimate (see Estimates). The activity comes from a simulation
 without cell delays, so glitch power is left out.
@@ -312,19 +312,19 @@ share the path from those pins to its cells. The drop of the chip grid up to the
 
    * - Level
      - Limit
-     - Drop (R7), worst rail
+     - Drop (R8), worst rail
      - Other rail
    * - ``pluvialis_flr``
      - 2% (14 mV)
-     - 1.25% (8.76 mV, ``VDD``, over ``u_slice2``)
-     - 1.18% (8.29 mV, ``VSS``, over ``u_slice0``)
+     - 1.25% (8.78 mV, ``VDD``, over ``u_slice2``)
+     - 1.19% (8.31 mV, ``VSS``, over ``u_slice0``)
    * - ``ctx_slice``
      - 1% (7 mV)
-     - 0.41% (2.85 mV, ``VDD``)
-     - 0.30% (2.07 mV, ``VSS``)
+     - 0.37% (2.62 mV, ``VDD``)
+     - 0.31% (2.19 mV, ``VSS``)
    * - both
      - 3% (21 mV)
-     - 1.66% (sum of the two)
+     - 1.63% (sum of the two)
      -
 
 The slice's drop is measured with ideal supplies at its M6 pins (20 for ``VDD``, 21 for ``VSS``).
@@ -356,14 +356,14 @@ The table gives the clock arrival at the clock pins of ``clk`` (registers and me
 from the level's ``clk`` pin, with extracted parasitics and the 5% late derate, which is the arrival that
 setup uses. Sign-off's reference, from which the port budgets count, takes the mean of the midpoints
 between early and late arrival instead. The distance of the farthest port register from that mean is
-sign-off's skew check, whose limit is 58.8 ps (5% of the period). Sign-off of R7 gives it as one figure for
-each level, 44.0 ps for the slice and 50.5 ps for the top.
+sign-off's skew check, whose limit is 58.8 ps (5% of the period). Sign-off of R8 gives it as one figure for
+each level, 47.1 ps for the slice and 54.3 ps for the top.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 8 10 20 12 12 16
 
-   * - Level (R7)
+   * - Level (R8)
      - Corner
      - Clock pins
      - Late arrival (ps)
@@ -373,49 +373,49 @@ each level, 44.0 ps for the slice and 50.5 ps for the top.
    * - ``ctx_slice``
      - SS
      - 4,269
-     - 241.0 to 328.3
-     - 279.3
-     - 87.2
-     - 258.1
+     - 239.5 to 327.9
+     - 275.4
+     - 88.3
+     - 254.3
    * - ``ctx_slice``
      - TT
      - 4,269
-     - 177.4 to 245.2
-     - 202.8
-     - 67.8
-     - 188.0
+     - 175.9 to 247.0
+     - 200.5
+     - 71.1
+     - 185.8
    * - ``ctx_slice``
      - FF
      - 4,269
-     - 141.1 to 201.4
-     - 161.8
-     - 60.4
-     - 150.4
+     - 141.8 to 204.4
+     - 160.3
+     - 62.6
+     - 149.0
    * - ``pluvialis_flr``
      - SS
      - 8,794
-     - 502.3 to 605.0
-     - 556.5
-     - 102.6
-     - 516.9
+     - 486.8 to 613.3
+     - 545.1
+     - 126.5
+     - 506.0
    * - ``pluvialis_flr``
      - TT
      - 8,794
-     - 378.9 to 469.8
-     - 418.5
-     - 90.9
-     - 389.7
+     - 368.5 to 474.9
+     - 409.5
+     - 106.4
+     - 381.2
    * - ``pluvialis_flr``
      - FF
      - 8,794
-     - 310.4 to 394.3
-     - 342.1
-     - 83.9
-     - 319.3
+     - 303.4 to 396.9
+     - 334.4
+     - 93.5
+     - 312.0
 
 The top's figures leave out the slices' own trees. The top reads each slice from its Liberty view, which
 gives the slice's mean register arrival as the clock tree path of its ``clk`` pin, for both minimum and
-maximum. The late arrival at the slices' ``clk`` pins (R7) is below.
+maximum. The late arrival at the slices' ``clk`` pins (R8) is below.
 
 .. list-table::
    :header-rows: 1
@@ -427,37 +427,37 @@ maximum. The late arrival at the slices' ``clk`` pins (R7) is below.
      - ``u_slice2``
      - ``u_slice3``
    * - SS
-     - 347.4 ps
-     - 302.8 ps
-     - 282.2 ps
-     - 277.4 ps
+     - 300.0 ps
+     - 281.1 ps
+     - 295.8 ps
+     - 286.5 ps
    * - TT
-     - 269.5 ps
-     - 235.1 ps
-     - 216.4 ps
-     - 218.1 ps
+     - 229.1 ps
+     - 218.8 ps
+     - 227.1 ps
+     - 227.4 ps
    * - FF
-     - 226.7 ps
-     - 197.4 ps
-     - 179.9 ps
-     - 186.6 ps
+     - 189.6 ps
+     - 184.1 ps
+     - 188.7 ps
+     - 195.9 ps
 
-``apb_clk`` reaches its 80 registers at 138.5 to 147.6 ps (SS), 100.9 to 104.6 ps (TT) and 79.3 to 82.5 ps
-(FF), late arrival, R7.
+``apb_clk`` reaches its 80 registers at 139.6 to 148.8 ps (SS), 101.7 to 105.6 ps (TT) and 80.0 to 82.8 ps
+(FF), late arrival, R8.
 
 Skew between the placements
 ---------------------------
 
 The top's tree was balanced with each slice's insertion delay counted at its ``clk`` pin, but the four
 slices are not clocked alike. Flat timing of both levels gives the mean late arrival of each slice's
-registers and of the top's, from the ``clk`` pin (R7). The top's mean is over every clock pin of the top,
+registers and of the top's, from the ``clk`` pin (R8). The top's mean is over every clock pin of the top,
 the 80 APB-side registers and the memories included. A later run may change these figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
-   * - Corner (R7)
+   * - Corner (R8)
      - Top
      - ``u_slice0``
      - ``u_slice1``
@@ -465,31 +465,35 @@ the 80 APB-side registers and the memories included. A later run may change thes
      - ``u_slice3``
      - Slices less top
    * - SS
-     - 552.4 ps
-     - 586.8 ps
-     - 542.2 ps
-     - 521.4 ps
-     - 514.6 ps
-     - -37.8 to 34.4 ps
+     - 541.2 ps
+     - 538.1 ps
+     - 520.1 ps
+     - 530.8 ps
+     - 523.8 ps
+     - -21.1 to -3.1 ps
    * - TT
-     - 415.4 ps
-     - 449.4 ps
-     - 416.0 ps
-     - 395.4 ps
-     - 397.0 ps
-     - -20.0 to 34.0 ps
+     - 406.5 ps
+     - 407.4 ps
+     - 399.2 ps
+     - 404.0 ps
+     - 406.2 ps
+     - -7.3 to 0.9 ps
    * - FF
-     - 339.5 ps
-     - 373.7 ps
-     - 345.8 ps
-     - 326.2 ps
-     - 333.2 ps
-     - -13.3 to 34.2 ps
+     - 331.9 ps
+     - 335.4 ps
+     - 332.0 ps
+     - 333.7 ps
+     - 342.5 ps
+     - 0.1 to 10.6 ps
 
-The north-west slice is clocked about 34 ps after the top's registers at every corner, the north-east slice
-within 11 ps of them and the two south slices 6 to 38 ps before them. No functional port of the block
-reaches a slice register, so this skew falls only on the paths between the spine and the slice pins, which
-flat timing checks in every placement. It does not change the block's port budgets.
+The four slices' means lie within 18.0 ps of each other at SS and 10.5 ps at FF (R7: 72.2 and 47.5 ps).
+The top's tree in R8 reaches the four slice pins within 19 ps at SS (R7: 70 ps); which change of R8 did
+that was not isolated. At SS the slices are
+clocked 3 to 21 ps before the top's registers, at FF up to 11 ps after them. No functional port of the
+block reaches a slice register, so this skew falls only on the paths between the spine and the slice
+pins, which flat timing checks in every placement. It does not change the block's port budgets. The
+thinnest of those paths is hold at FF from ``u_slice0``'s ``rsp_*`` outputs into the top's registers,
++0.9 ps in flat timing (R8).
 
 
 Resets
@@ -540,7 +544,7 @@ outside the chains.
    * - Chains
      - Level
      - Clock
-     - Flops per chain (R7)
+     - Flops per chain (R8)
      - Note
    * - 0 to 2
      - top
@@ -564,7 +568,7 @@ outside the chains.
      -
 
 A chain is inverting when its output shows the complement of the bit shifted in. The figures are from the
-scan shift check of the final netlist of R7, which shifts through every chain.
+scan shift check of the final netlist of R8, which shifts through every chain.
 
 Shift
 -----
@@ -592,7 +596,7 @@ The tester must therefore settle ``scan_en`` at 1 before the first shift edge of
 for the whole shift. It may change ``scan_en`` only while both clocks are stopped. The ``scan_en`` net is a
 chain of buffers. In R6 it reaches the last scan flop about 3.2 ns after the pin at SS, 1.16 ns to the
 ``scan_en`` pin of ``u_slice1`` and 2.01 ns from there inside the slice. This figure is measured, not signed
-off, and R7 has no measurement of it, because its timing holds ``scan_en`` constant.
+off, and R7 and R8 have no measurement of it, because its timing holds ``scan_en`` constant.
 
 Capture
 -------
@@ -620,7 +624,7 @@ The following figures rest on models rather than on extracted or simulated data,
    * - memory power
      - The specification's figures (3 mW per 256x128, 2 mW per 256x64, 4 mW for the tag table, 1.5 mW per
        counter SRAM, 74 mW for the 29 macros) are added to what the memories' Liberty views state, 14.5
-       mW per slice and 21.3 mW for the top's five (R7). The block's power and IR drop rest on both.
+       mW per slice and 21.3 mW for the top's five (R8). The block's power and IR drop rest on both.
    * - slices at the top
      - The top's own sign-off reads each slice through its Liberty timing model, written from the final
        slice with extracted parasitics, and counts each slice with the power of the slice's own run.

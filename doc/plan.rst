@@ -811,14 +811,14 @@ testbench.
 Implementation status
 =====================
 
-The design is not signed off. Both levels have been built from a clean checkout through routing, a
-repair stage after routing, fill and GDS at ``LIVE_QUEUE_DEPTH`` = 12 and through sign-off (R7). The slice
-signs off, with the release bars too. The top misses setup at SS by 16.2 ps on 25 paths from the DMA event
-inputs, because the flow chose the register that port budgets count from before it had parasitics; flat
-timing passes every path through a slice boundary. ``make signoff`` runs sign-off at both levels with flat
-timing and the project's own checks, and ``make handoff`` writes the views for chip integration. The
-measured figures and the checks that still fail, each with the run and commit that made it, are kept in
-the README's table of targets, and the runs are recorded in runs/.
+Both levels sign off. Run R8 built them from a clean checkout through routing, a repair stage after
+routing, fill and GDS at ``LIVE_QUEUE_DEPTH`` = 12, and ``signoff run`` gives SIGNOFF PASS at both, with
+the release bars too. Flat timing of both levels passes at every corner in both modes, and so do the
+project's own checks. The timing of ``scan_en`` itself in shift mode stays outside sign-off, because the
+locked limits do not allow it (see the integration notes, section Scan). ``make signoff`` runs sign-off at
+both levels with flat timing and the project's own checks, and ``make handoff`` writes the views for chip
+integration. The measured figures, each with the run and commit that made it, are kept in the README's
+table of targets, and the runs are recorded in runs/.
 
 RTL freeze
 ----------

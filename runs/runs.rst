@@ -7,8 +7,9 @@ and ideal clocks. Runs R1 to R5, after the table, go on from placement: R1 took 
 sign-off, R2 the top into global routing, R3 tried fixes on a copy of the slice, R4 took the slice with
 those fixes and the new clock-tree steps to sign-off, R5 took the top with a new floorplan to GDS and
 its first sign-off, R6 took both levels through a new repair stage after routing, with the top's R5
-faults mended, and R7 rebuilt both from a clean checkout with the closure fixes that R6's reports called
-for.
+faults mended, R7 rebuilt both from a clean checkout with the closure fixes that R6's reports called
+for, and R8 rebuilt both again with the constraints read after the parasitics; R8 signs off at both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +152,7 @@ slice views that the top reads come from the placed slice before its clock tree,
 slice output arrivals is about 490 ps early, and the top's slack on slice outputs will move once the views
 come from a slice with a clock tree.
 
-Runs R1 to R7
+Runs R1 to R8
 -------------
 
 .. list-table::
@@ -204,6 +205,10 @@ Runs R1 to R7
      - both, clean checkout
      - slice SIGNOFF PASS (and with --release); top misses setup at SS by 16.2 ps; flat timing passes every
        boundary path
+   * - R8
+     - 1ef265b
+     - both, clean checkout
+     - SIGNOFF PASS at both levels (and with --release); flat timing and every own check pass
 
 R1: the slice to GDS and its first sign-off
 -------------------------------------------
@@ -813,8 +818,9 @@ through every chain of both netlists, four-state, and the feed points against th
 floorplan check's new measure was seen to fail on the R6 slice (48.4%, "utilization 0.484 is not within
 0.01 of 0.53").
 
-``make handoff`` then wrote the views of both levels from R7's databases (runs/handoff_manifest.txt; the
-manifest's commit, c4e0de6, is the checkout of R7 after its run, with R7's own records in it). The view
+``make handoff`` then wrote the views of both levels from R7's databases (the manifest, since replaced by
+R8's in runs/handoff_manifest.txt, named c4e0de6, the checkout of R7 after its run, with R7's own records
+in it). The view
 check passed: 355 slice pins and 594 top pins agree in direction across LEF, the three Liberty corners and
 the netlist; each LEF outline is its GDS outline; each view's clock tree path equals its level's mean
 register arrival (slice 214.4, 163.7 and 135.3 ps; top 496.3, 377.9 and 311.6 ps at SS, TT and FF,
@@ -866,11 +872,224 @@ access points. A change that removes the wires of such nets and of nets across c
 minutes where rerouting every net took 59; it is not yet in the flow.
 
 
+R8: closure run with the constraints read after the parasitics
+---------------------------------------------------------------
+
+R8 built both levels from a clean clone of commit 1ef265b with an empty build folder (``make -j2 signoff
+SIGNOFF_FLAGS=--record``), in one go. One file of the run's checkout changed while it ran: the pending
+row of R7's top setup miss was removed once the top's repair stage read setup at SS as met (+26.7 ps)
+and before the top's sign-off started, because sign-off fails a row under which nothing fails; the
+committed pending file matches since 38ce287. Two changes went in, each from a cause that R7 left:
+
+* Constraints after parasitics. Each stage that times with parasitics (the repair after the tree, the
+  shift-mode hold repair, global route, the repair stage after routing, the final report and the slice
+  views) now reads its constraints in two passes: the clocks and everything but the port delays when it
+  opens its database, so that the parasitics know the clock nets, and the port delays once the
+  parasitics are in place, so that the register the port budgets count from is chosen on wired clock
+  latencies, as sign-off chooses it. On R7's top after the tree the new order chose other reference
+  registers for both clocks and read the DMA event inputs' hold at -108.3 ps against -127.4 ps, 19 ps
+  fewer for hold repair to add on these inputs.
+* The repair stage after routing keeps the wires of untouched nets (the change tested on R6's top in R7,
+  runs/eco_keep_wires.patch). It removes the wires of nets whose pins changed, of nets whose kept wires
+  cross a changed cell's M1 or M2 pin shapes, and of nets whose wires are split on one of their own pins
+  (the cause of DRT-1231); every other net keeps its wires. The top still routes every net globally
+  again after repair (``eco_route_all``), since an incremental global route stops there with GRT-0703.
+
+Slice
+~~~~~
+
+The slice signs off again::
+
+   SIGNOFF PASS ctx_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The flow's own reading of the routed slice now equals sign-off's: the repair stage after routing read
+setup at SS +76.6 ps and hold at FF +12.0 ps, and sign-off reads +76.6 and +12.0 ps (R7: +6.9 ps in the
+flow against +2.5 ps at sign-off, R6: 12 ps apart). The hold reference of the port inputs, chosen with
+wires, sits later than R7's, so hold repair put more buffers on the port inputs, and the slice's hold at
+FF rose from +2.5 to +12.0 ps. The repair stage rerouted 194 nets of the slice (136 cells new, resized or
+moved) with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers by endpoint group (slice)
+     - R7
+     - R8
+   * - scan shift links (QN to the next SI)
+     - 333
+     - 337
+   * - port inputs (``req_*``, ``scrub_req_*``, ``rst_n``)
+     - 486
+     - 649
+   * - memory pins
+     - 211
+     - 222
+   * - register to register
+     - 69
+     - 67
+   * - scan link and register path on one QN net
+     - 9
+     - 9
+   * - ``scan_in`` to the first SI, ``scan_en``, outputs
+     - 19
+     - 22
+   * - total (tree stage, shift, global route, repair)
+     - 1,127 (902, 5, 84, 136)
+     - 1,306 (1,068, 6, 96, 136)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slice)
+     - R7, 4bb8eae
+     - R8, 1ef265b
+   * - setup slack, func, SS (TT, FF)
+     - +62.8 ps (+346.9, +390.4)
+     - +76.6 ps (+327.1, +388.5)
+   * - hold slack, func and shift, FF (SS, TT)
+     - +2.5 ps (+33.4, +19.7)
+     - +12.0 ps (+28.0, +22.9)
+   * - setup slack, shift, SS
+     - +2,835.6 ps
+     - +2,834.5 ps
+   * - port-register skew
+     - 44.0 ps
+     - 47.1 ps
+   * - clock insertion, skew, slew (SS)
+     - 258 ps, 76.8 ps, 42.4 ps
+     - 254 ps, 78.3 ps, 39.6 ps
+   * - utilization at placement, final fill
+     - 52.9%, 63.8%
+     - 52.9%, 64.1%
+   * - cells, final
+     - 14,571
+     - 14,750
+   * - SLVT share
+     - 12.2%
+     - 12.0%
+   * - IR drop, power
+     - 0.41%, 35.6 mW
+     - 0.37%, 35.6 mW
+
+Top
+~~~
+
+The top signs off::
+
+   SIGNOFF PASS pluvialis_flr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With the port budgets counted from the same register as sign-off's, hold repair no longer loaded the DMA
+event inputs: the global route stage read setup at SS +30.0 ps and hold at FF +12.0 ps (R7: -3.5 and
+-4.2 ps). Detailed routing left setup at +28.5 ps, hold at -17.9 ps and 6 slew misses. The repair stage
+after routing resized or added 189 cells (77 hold buffers, 26 repair buffers) and removed the wires of 452
+of 36,661 nets; every other net kept its wires. Detailed routing then ended with 0 violations, with no
+DRT-1231, in 27 minutes for the whole stage (R7, which rerouted every net: 33). The stage read setup
++26.7 ps and hold +9.9 ps, and sign-off reads +26.7 and +10.2 ps. Hold buffers fell from 3,108 to 2,540.
+
+The tree builder clocked the four slice pins within 19 ps of each other at SS (281.1 to 300.0 ps; R7:
+277.4 to 347.4), since the views now carry the slices' mean arrival read with wires. Port-register skew
+rose from 50.5 to 54.3 ps (limit 58.8 ps), and the skew over all the top's registers from 100.0 to 123.8
+ps at SS; the mean register arrival is 506 ps at SS (R7: 517).
+
+Flat timing of both final netlists, every placement, both modes, with each level's extracted parasitics,
+passes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup, worst / across a boundary
+     - Hold, worst / across a boundary
+   * - func SS
+     - +26.7 / +33.6 ps
+     - +7.1 / +7.1 ps
+   * - func TT
+     - +136.4 / +193.0 ps
+     - +10.8 / +10.8 ps
+   * - func FF
+     - +180.6 / +257.4 ps
+     - +0.9 / +0.9 ps
+   * - shift SS
+     - +321.6 / +4,445.6 ps
+     - +7.1 / +7.1 ps
+   * - shift TT
+     - +586.9 / +4,605.0 ps
+     - +10.8 / +10.8 ps
+   * - shift FF
+     - +720.7 / +4,669.4 ps
+     - +0.9 / +0.9 ps
+
+The thinnest margin is hold at FF from the slices' outputs into the top's registers: ``u_slice0``'s
+``rsp_*`` at +0.9 ps and ``u_slice1``'s ``crd_*`` at +1.8 ps (runs/r8_flat_boundary.txt). They pass, with
+little to spare; the slice's own sign-off keeps +31.0 and +33.5 ps on these groups, and the cause of the
+difference in flat timing was not analysed. The slices' registers sit, at FF, 0.1 to 10.6 ps after the top's mean
+(means 335.4, 332.0, 333.7 and 342.5 against 331.9 ps; at SS 538.1, 520.1, 530.8 and 523.8 against
+541.2 ps), 10.5 ps apart at FF and 18.0 at SS (R7: 47.5 and 72.2).
+
+The own checks pass: floorplan of both levels (slice 52.9% at placement, final fill 64.1%), SLVT share
+(12.0% and 5.0%), scan shift through every chain of both netlists, four-state, the feed points against
+the final layout, and the budget tables. ``signoff run --release`` passes at both levels on R8's
+databases (slice: 29 passed; top: 30 passed).
+
+``make handoff`` then wrote the views of both levels from R8's databases (runs/handoff_manifest.txt; the
+manifest's commit is 1ef265b, marked modified for the run's own records in its checkout: the pending file,
+runs/signoff.csv and the pictures). The view check passed: 355 slice pins and 594 top pins agree across
+LEF, the three Liberty corners and the netlist; each LEF outline is its GDS outline; each view's clock
+tree path equals its level's mean register arrival (slice 213.6, 163.0 and 134.7 ps; top 485.3, 369.2 and
+304.2 ps at SS, TT and FF, without the port driver); the top's GDS holds the slice's GDS four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - R7, d5ab3b2
+     - R8, 1ef265b
+   * - setup slack, func, SS (TT, FF)
+     - -16.2 ps, 25 endpoints (+129.1, +177.4)
+     - +26.7 ps (+136.2, +179.1)
+   * - hold slack, func and shift, FF (SS, TT)
+     - +11.3 ps (+15.6, +18.5)
+     - +10.2 ps (+24.3, +18.1)
+   * - setup slack, shift, SS (FF)
+     - +364.6 ps (+743.7)
+     - +321.6 ps (+720.7)
+   * - port-register skew, SS
+     - 50.5 ps
+     - 54.3 ps
+   * - clock insertion, skew, slew
+     - 517 ps, 100.0 ps, 25.0 ps
+     - 506 ps, 123.8 ps, 40.1 ps
+   * - slice clock pins, SS
+     - 277.4 to 347.4 ps
+     - 281.1 to 300.0 ps
+   * - slew misses, SS
+     - 0
+     - 0
+   * - IR drop
+     - 1.25%
+     - 1.25% (8.78 mV)
+   * - power
+     - 181.9 mW
+     - 181.9 mW
+   * - router violations, DRC, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+   * - hold buffers
+     - 3,108
+     - 2,540
+   * - cells, final
+     - 36,811
+     - 36,226
+   * - flat timing
+     - func SS fails on the DMA inputs (-14.8 ps setup)
+     - passes at every corner in both modes
+
+
 Sign-off figures by level and mode
 ----------------------------------
 
 Worst slack (WNS), total negative slack (TNS) and hold at SS and FF from sign-off, register and port
-paths together, with extracted parasitics. Both levels: R7 (slice 4bb8eae, top resumed at d5ab3b2).
+paths together, with extracted parasitics. Both levels: R8 (1ef265b).
 
 .. list-table::
    :header-rows: 1
@@ -882,30 +1101,30 @@ paths together, with extracted parasitics. Both levels: R7 (slice 4bb8eae, top r
      - Hold SS
      - Hold FF
    * - ``ctx_slice``, func
-     - +62.8 ps
+     - +76.6 ps
      - 0
-     - +390.4 ps
-     - +33.4 ps
-     - +2.5 ps
+     - +388.5 ps
+     - +28.0 ps
+     - +12.0 ps
    * - ``ctx_slice``, shift
-     - +2,835.6 ps
+     - +2,834.5 ps
      - 0
-     - +3,713.4 ps
-     - +33.4 ps
-     - +2.5 ps
+     - +3,723.5 ps
+     - +28.0 ps
+     - +12.0 ps
    * - ``pluvialis_flr``, func
-     - -16.2 ps
-     - -171.4 ps
-     - +177.4 ps
-     - +15.6 ps
-     - +11.3 ps
-   * - ``pluvialis_flr``, shift
-     - +364.6 ps
+     - +26.7 ps
      - 0
-     - +743.7 ps
-     - +15.6 ps
-     - +11.3 ps
+     - +179.1 ps
+     - +24.3 ps
+     - +10.2 ps
+   * - ``pluvialis_flr``, shift
+     - +321.6 ps
+     - 0
+     - +720.7 ps
+     - +24.3 ps
+     - +10.2 ps
 
 Both levels: global route overflow 0, DRC 0, LVS pass, no antenna rules in the kit. The other figures per
-level (power, IR drop, cells, area, utilization, SLVT share) are in the tables of R4 to R7, in
+level (power, IR drop, cells, area, utilization, SLVT share) are in the tables of R4 to R8, in
 runs/signoff.csv and in the README.

@@ -28,11 +28,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Scan shift bypasses the reset synchronizers, so both resets are held
-# inactive, as the tester holds them while it shifts. The flow leaves the
-# scan enable free rather than held high: OpenSTA passes no clock edge
-# through an ICG whose SE is held at 1, which would leave every gated
-# register untimed, so the flow times shift and capture paths at the test
-# clock rate. Sign-off holds it high in a file of its own.
+# inactive, as the tester holds them while it shifts. The scan enable is
+# left free rather than held high: OpenSTA passes no clock edge through an
+# ICG whose SE is held at 1, which would leave every gated register untimed,
+# so shift and capture paths are both timed at the test clock rate.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports {rst_n apb_rst_n}]
 
@@ -75,3 +74,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+
+# The scan enable is budgeted against clk in the scan constraints. The tester
+# changes it only while both clocks are stopped, so its paths into the APB
+# registers are a settling time of one test period, with no hold relation.
+set_max_delay $apb_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk]

@@ -13,8 +13,7 @@ HANDOFF_MODES := func shift
 HANDOFF_SDC_ctx_slice_func := constraints/ctx_slice.func.sdc constraints/ctx_slice.scan.sdc
 HANDOFF_SDC_ctx_slice_shift := constraints/ctx_slice.shift.sdc constraints/ctx_slice.scan.sdc
 HANDOFF_SDC_pluvialis_flr_func := constraints/pluvialis_flr.func.sdc constraints/pluvialis_flr.scan.sdc
-HANDOFF_SDC_pluvialis_flr_shift := constraints/pluvialis_flr.shift.sdc constraints/pluvialis_flr.scan.sdc \
-  constraints/pluvialis_flr.shift_enable.sdc
+HANDOFF_SDC_pluvialis_flr_shift := constraints/pluvialis_flr.shift.sdc constraints/pluvialis_flr.scan.sdc
 
 # the top is modelled with the slice's hand-off view of the same corner
 HANDOFF_SLICE_pluvialis_flr = $(HANDOFF)/ctx_slice/ctx_slice_$(1).lib

@@ -54,7 +54,7 @@ proc held {pins} {
 
 # Sign-off reads its own copies of some libraries, whose clock gates pass the
 # clock whatever the state of their enables. Take those copies where they
-# exist, or a held scan enable stops every gated clock in the shift mode.
+# exist, so that gated clocks are timed as sign-off times them.
 foreach lib $::env(FLAT_LIBS) {
   set copy [file join $::env(FLAT_TOP) liberty [string trimleft $lib /]]
   read_liberty [need [expr {[file exists $copy] ? $copy : $lib}]]
@@ -76,9 +76,6 @@ foreach slice $slices {
 # memories get the same derate as in the slice's own constraints.
 set ::clock_tree_built 1
 set top_sdc [list pluvialis_flr.$mode.sdc pluvialis_flr.scan.sdc]
-if {$mode eq "shift"} {
-  lappend top_sdc pluvialis_flr.shift_enable.sdc
-}
 cd $project_dir
 foreach sdc $top_sdc {
   read_sdc [need [file join $project_dir constraints $sdc]]

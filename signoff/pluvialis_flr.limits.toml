@@ -13,7 +13,10 @@ top_supply_layer = "M9"
 macro_mw = { fakeram7_2048x39 = 4.0, fakeregfile_128x64 = 1.5 }
 
 [timing]
-max_delay_ns = 1.176
+# longest bound on a crossing in any mode: one test-clock period, which the
+# scan enable needs in shift; the functional crossing bound of one core
+# period is set in the functional constraints
+max_delay_ns = 10.0
 
 [[timing.clock]]
 name = "clk"

@@ -32,7 +32,7 @@ sdc = ["constraints/pluvialis_flr.func.sdc", "constraints/pluvialis_flr.scan.sdc
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/pluvialis_flr.shift.sdc", "constraints/pluvialis_flr.scan.sdc", "constraints/pluvialis_flr.shift_enable.sdc"]
+sdc = ["constraints/pluvialis_flr.shift.sdc", "constraints/pluvialis_flr.scan.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

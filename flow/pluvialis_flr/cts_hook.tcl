@@ -28,13 +28,47 @@ proc input_loads {net} {
   lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
 }
 
-# Buffers that clock net repair put in (wire*, max_length*) on the register
-# tree's nets, far from their loads at the end of a long wire. The higher
-# branch buffers stand apart from their loads' centre by design.
+# The register trees: the nets below each clock port, through buffers, that
+# lead to no slice. The slices have a tree of their own; the memories, held
+# off while the tree was built, hang from the register tree since.
+set held_pins [lmap entry $held {lindex $entry 0}]
+set slice_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || $iterm in $held_pins} continue
+    while {$net ne "" && ![dict exists $slice_nets $net]} {
+      dict set slice_nets $net 1
+      set source [driver $net]
+      set net [expr {$source ne "" && [is_buffer $source] ? [[$source findITerm A] getNet] : ""}]
+    }
+  }
+}
+set register_nets [dict create]
+set pending [lmap net [$block getNets] {
+  expr {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] ? $net : [continue]}
+}]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach load [input_loads $net] {
+    set inst [$load getInst]
+    if {![is_buffer $inst]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    if {![dict exists $slice_nets $output]} {
+      dict set register_nets $output 1
+    }
+    lappend pending $output
+  }
+}
+
+# Buffers that clock net repair put in on the register trees' nets, far
+# from their loads at the end of a long wire. The higher branch buffers
+# stand apart from their loads' centre by design.
 set stranded {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-  if {![string match {*_clk_regs} [$net getName]]} continue
+  if {![dict exists $register_nets $net]} continue
   set source [driver $net]
   if {$source eq "" || ![is_buffer $source]} continue
   set parent [[$source findITerm A] getNet]

@@ -232,6 +232,50 @@ puts "$mode $corner: $hidden boundary paths fail flat while passing the slice's 
 puts $boundary_report "\n$full"
 close $boundary_report
 
+# scan enable in shift, into each group of its loads
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+  set targets [list "clock gates" [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"]]
+  foreach clock {clk apb_clk} {
+    set pins [lmap pin [all_registers -edge_triggered -clock $clock -data_pins] {
+      expr {[string match u_slice* [get_full_name $pin]] ? [continue] : $pin}
+    }]
+    lappend targets "top $clock registers" $pins
+  }
+  foreach slice $slices {
+    set pins [lmap pin [all_registers -edge_triggered -clock clk -data_pins] {
+      expr {[string match $slice/* [get_full_name $pin]] ? $pin : [continue]}
+    }]
+    lappend targets "$slice registers" $pins
+  }
+  foreach {target pins} $targets {
+    if {![llength $pins]} {
+      failure "scan_en: no $target"
+      continue
+    }
+    set slacks {}
+    foreach path_delay {max min} {
+      set end [worst_end [find_timing_paths -path_delay $path_delay -from [get_ports scan_en] -to $pins -group_path_count 1]]
+      if {$end eq "" && $path_delay eq "min" && $target eq "top apb_clk registers"} {
+        lappend slacks "none (a crossing, no hold relation)"
+        continue
+      } elseif {$end eq ""} {
+        failure "scan_en has no $path_delay path into the $target"
+        lappend slacks none
+        continue
+      }
+      set slack [get_property $end slack]
+      lappend slacks [format "%.1f ps (%s)" $slack [get_full_name [get_property $end endpoint]]]
+      if {$slack < 0} {
+        failure "scan_en misses $path_delay into the $target ([format %.1f $slack] ps)"
+      }
+    }
+    set line "$mode $corner scan_en into the $target: setup [lindex $slacks 0], hold [lindex $slacks 1]"
+    puts $report $line
+    puts $line
+  }
+}
+
 foreach path_delay {max min} {
   sta::redirect_string_begin
   report_checks -path_delay $path_delay -through $boundary -format full_clock_expanded

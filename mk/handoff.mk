@@ -35,12 +35,16 @@ $(HANDOFF)/$(1)/$(1)_$(2).lib: build/$(1)/final.odb $(SIGNOFF_OUT)/$(1)/parasiti
 	  $(if $(HANDOFF_SLICE_$(1)),HANDOFF_SLICE_LIB=$(CURDIR)/$(call HANDOFF_SLICE_$(1),$(2))))
 endef
 
-# the port reference that the files source is written into them
-define handoff_mode_rules
-$(HANDOFF)/$(1)/$(1).$(2).sdc: $(HANDOFF_SDC_$(1)_$(2)) constraints/port_reference.tcl
+# Each mode's constraints as written by the timer once the port budgets'
+# reference registers are chosen, which they are at each corner apart.
+define handoff_sdc_rules
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: build/$(1)/final.odb $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef \
+  scripts/handoff_sdc.tcl $(HANDOFF_SDC_$(1)_$(2)) constraints/port_reference.tcl $(call HANDOFF_SLICE_$(1),$(3))
 	@mkdir -p $$(@D)
-	cat $(HANDOFF_SDC_$(1)_$(2)) | sed -e '/^source constraints\/port_reference.tcl$$$$/{r constraints/port_reference.tcl' -e 'd}' > $$@
-	! grep -q '^source constraints/' $$@
+	$$(call run_openroad,$(1),scripts/handoff_sdc.tcl,handoff_sdc_$(2)_$(3),FLOW_CORNERS=$(3) \
+	  HANDOFF_SOURCES='$(HANDOFF_SDC_$(1)_$(2))' HANDOFF_SDC=$$@ \
+	  HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef \
+	  $(if $(HANDOFF_SLICE_$(1)),HANDOFF_SLICE_LIB=$(CURDIR)/$(call HANDOFF_SLICE_$(1),$(3))))
 endef
 
 define handoff_level_rules
@@ -58,20 +62,25 @@ $(HANDOFF)/$(1)/$(1).lef: build/$(1)/final.odb scripts/handoff_lef.tcl
 	$$(call run_openroad,$(1),scripts/handoff_lef.tcl,handoff_lef,HANDOFF_DIR=$$(@D))
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(1),$(corner))))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(1),$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rules,$(1),$(mode),$(corner)))))
 
 HANDOFF_FILES += $(foreach name,$(1).gds $(1).v $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib \
-  $(1)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc),$(HANDOFF)/$(1)/$(name))
+  $(1)_$(corner).spef $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).$(corner).sdc)),$(HANDOFF)/$(1)/$(name))
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
 
-# the views held to each other, then the manifest of what was delivered
-handoff: $(HANDOFF_FILES) scripts/check_views.py
-	$(PYTHON_EXE) scripts/check_views.py $(HANDOFF) build $(HANDOFF_LEVELS)
+# The views are held to each other and every SDC is read back on them alone.
+# The worst slacks read back at the slow and fast corners go into the
+# manifest for integration. A single file is read back with
+# scripts/check_views.py --sdc FILE build/handoff build LEVEL CORNER OTHER_LEVELS
+handoff: $(HANDOFF_FILES) scripts/check_views.py scripts/check_sdc.tcl
+	set -o pipefail; $(PYTHON_EXE) scripts/check_views.py $(HANDOFF) build $(HANDOFF_LEVELS) | tee build/handoff_check.log
 	@{ echo "commit $$(git rev-parse HEAD) $$(test -z "$$(git status --porcelain)" && echo clean || echo modified)"; \
 	  cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | while read -r file; do \
-	    echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) $${file#./}"; done; } > $(HANDOFF)/MANIFEST
+	    echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) $${file#./}"; done; \
+	  cd $(CURDIR) && grep -E '^timing \S+ \S+ (slow|fast):' build/handoff_check.log; } > $(HANDOFF)/MANIFEST
 	cat $(HANDOFF)/MANIFEST
 
 .PHONY: handoff

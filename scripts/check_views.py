@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
+import os
 import re
+import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import klayout.db
@@ -238,12 +241,88 @@ def arrivals(path):
     return means
 
 
+def flow_libraries(build, level, corner):
+    settings = {}
+    for line in lines(build / level / "flow.env"):
+        match = re.fullmatch(r'(\w+)="(.*)"', line)
+        if match:
+            settings[match[1]] = match[2].split()
+    if f"{corner.upper()}_LIBS" not in settings:
+        miss(f"{build / level / 'flow.env'}: no {corner.upper()}_LIBS")
+    return settings.get(f"{corner.upper()}_LIBS", []) + settings.get("MACRO_LIBS", [])
+
+
+# An SDC is read in a plain sta session on the delivered views alone: the
+# kit's Liberty, with the hand-off Liberty of every partition in place of the
+# flow's, the hand-off netlist and the hand-off SPEF of the corner.
+def read_back(sdc, views, build, level, parts, corner):
+    found = []
+    for number, line in enumerate(lines(sdc), 1):
+        if line.split()[:1] == ["source"]:
+            found.append(f"{sdc}:{number}: sources {line.split()[1]}, which the reader does not have")
+    libraries = [path for path in flow_libraries(build, level, corner)
+                 if not any(Path(path).name == f"{part}_{corner}.lib" for part in parts)]
+    libraries += [str(views / part / f"{part}_{corner}.lib") for part in parts]
+    environment = {"CHECK_LEVEL": level, "CHECK_LIBS": " ".join(libraries), "CHECK_SDC": str(sdc),
+                   "CHECK_NETLIST": str(views / level / f"{level}.v"),
+                   "CHECK_SPEF": str(views / level / f"{level}_{corner}.spef")}
+    run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(Path(__file__).with_name("check_sdc.tcl"))],
+                         env={**os.environ, **environment}, capture_output=True, text=True)
+    log = run.stdout + run.stderr
+    if run.returncode:
+        found.append(f"{sdc}: sta stopped with code {run.returncode}")
+    for line in log.splitlines():
+        if line.startswith("read error") or line.startswith("Error") or re.search(r"\.sdc line \d+", line):
+            found.append(f"{sdc}: {line.strip()}")
+    figures = {}
+    for key, pattern in (("unconstrained", r"^unconstrained endpoints (\d+)$"),
+                         ("setup", r"^worst slack max (-?[0-9.]+)$"), ("hold", r"^worst slack min (-?[0-9.]+)$")):
+        match = re.search(pattern, log, re.MULTILINE)
+        if match:
+            figures[key] = float(match[1])
+        else:
+            found.append(f"{sdc}: no {key} figure in the read-back")
+    if figures.get("unconstrained"):
+        found.append(f"{sdc}: {int(figures['unconstrained'])} unconstrained endpoints")
+    return found, figures
+
+
+def read_back_all(views, build, levels):
+    jobs = {}
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        for level in levels:
+            parts = [other for other in levels if other != level]
+            for mode in MODES:
+                for corner in CORNERS:
+                    sdc = views / level / f"{level}.{mode}.{corner}.sdc"
+                    jobs[(level, mode, corner)] = pool.submit(read_back, sdc, views, build, level, parts, corner)
+    for (level, mode, corner), job in jobs.items():
+        found, figures = job.result()
+        for text in found:
+            miss(text)
+        if "setup" in figures and "hold" in figures:
+            print(f"timing {level} {mode} {corner}: worst setup slack {figures['setup']:.2f} ps, "
+                  f"worst hold slack {figures['hold']:.2f} ps")
+
+
 def main():
+    if sys.argv[1] == "--sdc":
+        sdc, views, build, level, corner = Path(sys.argv[2]), Path(sys.argv[3]), Path(sys.argv[4]), sys.argv[5], sys.argv[6]
+        parts = [other for other in sys.argv[7:] if other != level]
+        found, figures = read_back(sdc, views, build, level, parts, corner)
+        for text in found:
+            miss(text)
+        print(f"{sdc}: {figures}")
+        sys.exit(1 if misses else 0)
+
     views, build, levels = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3:]
+    read_back_all(views, build, levels)
     for level in levels:
         folder = views / level
         parts = [other for other in levels if other != level]
-        for name in [f"{level}_{corner}.spef" for corner in CORNERS] + [f"{level}.{mode}.sdc" for mode in MODES]:
+        names = [f"{level}_{corner}.spef" for corner in CORNERS]
+        names += [f"{level}.{mode}.{corner}.sdc" for mode in MODES for corner in CORNERS]
+        for name in names:
             if not (folder / name).is_file() or not (folder / name).stat().st_size:
                 miss(f"{folder / name}: missing or empty")
 
@@ -297,7 +376,7 @@ def main():
     if misses:
         print(f"views: {len(misses)} misses")
         sys.exit(1)
-    print("views: LEF, Liberty, netlist and GDS agree")
+    print("views: LEF, Liberty, netlist and GDS agree, and every SDC reads back on them")
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ export LIVE_QUEUE_DEPTH
 -include mk/scan.mk
 -include mk/signoff.mk
 -include mk/handoff.mk
+-include mk/eco.mk
 
 .PHONY: help ci layout
 
@@ -20,14 +21,19 @@ help:
 	@echo "make layout    both levels from a clean checkout to GDS, the slice first"
 	@echo "make signoff   the layouts, sign-off of both levels, flat timing and the project's own checks"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels for chip integration"
+	@echo "make eco-synth the ECO's patched copy of the sources (eco-source) and its synthesis"
 
-# checks on every landing: sign-off's function checks at both levels, and the
-# flow of the slice through placement with the early sign-off of both levels
+# checks on every landing: sign-off's function checks at both levels and on
+# the ECO's patched copy, and the flow of the slice through placement with the
+# early sign-off of both levels
 ci:
-	$(MAKE) -j3 ci-function-ctx_slice ci-function-pluvialis_flr ci-flow
+	$(MAKE) -j3 ci-function-ctx_slice ci-function-pluvialis_flr ci-flow ci-eco
 
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$*
+
+ci-eco: eco-source
+	signoff run signoff/pluvialis_flr_eco.toml --only lock,design,bench --out build/ci/pluvialis_flr_eco -j 4
 
 ci-flow:
 	$(MAKE) ci-place
@@ -36,7 +42,7 @@ ci-flow:
 	$(MAKE) synth-pluvialis_flr SLICE_VIEW_STAGE=3_3_detail
 	signoff run signoff/pluvialis_flr.toml --early build/pluvialis_flr/synth.v
 
-.PHONY: ci-flow
+.PHONY: ci-eco ci-flow
 
 # both layouts from a clean checkout, the slice and its views first
 layout: layout-ctx_slice views-ctx_slice layout-pluvialis_flr

@@ -315,12 +315,13 @@ through a two-stage synchronizer on its own clock, and each clock must run while
    * - ``rst_n``
      - 8 ``clk`` cycles
      - Every register of the core domain and of the slices returns to its reset value: slots free, credits
-       full, queues, buffers and scrub sets empty, error bits and event counters zero. The in-flight
-       counters are zeroed by a 128-cycle walk after the release. The context tables and the tag table
-       keep their contents. Input readies fall at once, and output valids fall at the first ``clk`` edge.
-       Readies rise at the 131st rising edge of ``clk`` after the release. APB transfers in progress or
-       started meanwhile end with ``apb_pslverr`` (see APB transfers). Nothing outstanding survives, because
-       the PCIe FLR logic, the queue managers and the DMA engine share this reset.
+       full, queues, buffers and scrub sets empty, error bits, event counters and ``UNDERFLOW_FUNC`` (ECO,
+       release 1.3) zero. The in-flight counters are zeroed by a 128-cycle walk after the release. The
+       context tables and the tag table keep their contents. Input readies fall at once, and output valids
+       fall at the first ``clk`` edge. Readies rise at the 131st rising edge of ``clk`` after the release.
+       APB transfers in progress or started meanwhile end with ``apb_pslverr`` (see APB transfers). Nothing
+       outstanding survives, because the PCIe FLR logic, the queue managers and the DMA engine share this
+       reset.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
      - The APB side returns to idle, with ``apb_pready`` and ``apb_pslverr`` low from the first ``apb_clk``
@@ -427,6 +428,14 @@ Event counters wrap at 2\ :sup:`32`.
      - W1C
      - bit 0 counter underflow, bit 1 table 3 access, bit 2 unexpected quiesce acknowledgement. Writing 1
        clears a bit, and a new event in the same cycle keeps it set. Other bits read zero and ignore writes.
+   * - 0x054
+     - ``UNDERFLOW_FUNC``
+     - RO
+     - (ECO, release 1.3) Bits 10 to 0, function of the completion that set ``ERROR[0]``, the one that
+       ``dma_cpl_func`` returns with it. A completion that finds its function's count at zero (an
+       underflow) loads it when ``ERROR[0]`` is clear or is cleared in the same cycle. Further underflows
+       while ``ERROR[0]`` stays set leave it unchanged. Other bits read zero. A write is refused with
+       ``apb_pslverr`` and has no effect, as for every RO register.
    * - 0x060 + 4s
      - ``PASS_MAX``
      - RO
@@ -437,6 +446,9 @@ Event counters wrap at 2\ :sup:`32`.
      - slice ``s`` = 0 to 3. Bits 10 to 0, length of the last scrub pass.
 
 A pass length counts the cycles from the first walk cycle to the last, inclusive.
+
+``UNDERFLOW_FUNC`` is added by an ECO in release 1.3. Earlier releases do not map 0x054, so an access to it
+there ends with ``apb_pslverr``.
 
 
 Requests that meet
@@ -491,6 +503,13 @@ Where requests meet on one address or resource, the outcome is as follows.
      - Read returns zero, write has no effect, ``ERROR[1]`` set.
    * - ``ERROR`` clear and a new event of the same bit in one cycle
      - The bit stays set.
+   * - ``ERROR[0]`` clear and an underflow in one cycle (ECO, release 1.3)
+     - The bit stays set, and ``UNDERFLOW_FUNC`` takes the function of the new underflow.
+   * - underflow while ``ERROR[0]`` is set (ECO, release 1.3)
+     - ``UNDERFLOW_FUNC`` is not loaded and keeps the function of the underflow that set the bit.
+   * - read of ``UNDERFLOW_FUNC`` in the cycle of its load (ECO, release 1.3)
+     - The read returns the value before the load. The APB side cannot place its read in a ``clk`` cycle,
+       so a read close to an underflow may return the value before or after it.
    * - APB access during ``rst_n`` or the counter walk
      - ``apb_pslverr``, read data zero, no effect.
    * - APB access during ``apb_rst_n``

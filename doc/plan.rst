@@ -850,3 +850,51 @@ after its first layout (R2), whose global routing did not converge, as described
      - 98,957.4
      - 360.720 x 270.540
      - 97,589.2
+
+
+ECO of release 1.3
+==================
+
+Release 1.3 adds the read-only register ``UNDERFLOW_FUNC`` at 0x054 (see the Pluvialis-FLR Interface
+Specification, section Register map) as a functional ECO on the final layout of release 1.2 (run R9). The frozen
+RTL, testbench and scripts stay as they are, so ``make`` still rebuilds that database. The RTL change is
+eco/underflow_func.patch, which ``make eco-source`` applies to a copy of rtl/, tb/ and models/ in
+build/eco/src, and ``make eco-synth`` synthesizes that copy by the top's own configuration. The register
+loads ``update_func`` of the DMA tracker, which is registered in the same stage as ``underflow``, and
+its read data joins the response multiplexer of the APB registers. The clear term of its load enable
+comes from the held APB address and data, like that of ``ERROR``, so the register is one more end point
+of the existing qualified crossing of the held data.
+
+The ECO has its own sign-off configuration with the same locked limits. It places new cells only, so
+the ports, the placement of every cell of release 1.2, the pins, their order, the outline and the power layers
+V7 to M9 are held to its database. The netlist, the logic, the clock tree (which gains 11 sinks) and
+the base layers change.
+
+Synthesis of the patched copy gives 31,583 cells and 8,880 registers (sign-off's ``synth_cells`` and
+``registers``), against 31,265 and 8,869 for the frozen top (R8's synthesis). The same rule without the patch
+gives that netlist cell for cell, so the whole difference of 318 cells comes from the patch. The cones of the new logic hold 121
+of them. The other 197 are logic that synthesis restructured with no change of function, which an ECO on
+the database does not repeat, so the estimates count only the cones, plus what the layout adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - Cells added
+     - Nets rerouted
+   * - register and load enable: 11 flip-flops, 11 OA211, 11 NAND2, 11 inverters, 13 buffers, 1 OR2
+     - 58
+     - 75
+   * - read data bits 10 to 0, whose fan-in grows from 657 to 720 cells and from 898 to 972 nets
+     - 63
+     - 74
+   * - layout: hold and repair buffers, clock tree leaves, scan chain and ``scan_en``
+     - 9
+     - 16
+   * - estimate
+     - 130
+     - 165
+
+The sign-off goals allow twice each estimate (260 cells added, 330 nets rerouted). New nets count as
+rerouted in the estimate.

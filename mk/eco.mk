@@ -47,3 +47,28 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/stamps/synth.hash
 eco-source: $(ECO_BUILD)/patched.txt
 eco-synth: $(ECO_BUILD)/synth.v
 .PHONY: eco-source eco-synth
+
+# The layout ECO edits the routed top in place of a new run of the flow.
+ECO_LAYOUT_INPUTS := eco/underflow_func.tcl flow/scripts/open.tcl flow/pluvialis_flr/settings.tcl \
+  flow/pluvialis_flr/route_settings.tcl $(wildcard constraints/pluvialis_flr.*.sdc)
+
+$(ECO_BUILD)/stamps/layout.hash: build/pluvialis_flr/stamps/final.hash $(ECO_LAYOUT_INPUTS) FORCE
+	$(call content_stamp,build/pluvialis_flr/stamps/final.hash $(ECO_LAYOUT_INPUTS))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/stamps/layout.hash build/pluvialis_flr/final.odb
+	@mkdir -p $(ECO_BUILD)/logs
+	set -o pipefail; set -a; . build/pluvialis_flr/flow.env; set +a; \
+	  FLOW_LEVEL=pluvialis_flr FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_DESIGN=pluvialis_flr \
+	  ECO_START=build/pluvialis_flr/final.odb \
+	  openroad -no_init -no_splash -exit eco/underflow_func.tcl 2>&1 | tee $(ECO_BUILD)/logs/underflow_func.log
+
+$(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
+
+# GDS from the ECO's DEF, merged with the slices' layout as the top's is
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb build/ctx_slice/final.gds
+	mkdir -p $(ECO_BUILD)/orfs/logs
+	$(eco_orfs) do-gds GDS_ALLOW_EMPTY='$(GDS_EMPTY_pluvialis_flr)' ADDITIONAL_GDS='$(GDS_MACROS_pluvialis_flr)'
+	cp $(ECO_BUILD)/orfs/results/6_final.gds $@
+
+eco-layout: $(ECO_BUILD)/final.gds
+.PHONY: eco-layout

@@ -6,7 +6,10 @@ Pluvialis-FLR is delivered as one hard block, ``pluvialis_flr``, that contains f
 hardened partition ``ctx_slice``. These notes give what chip integration needs to place it, clock it, power
 it and connect it. The ports and their rules are in the Pluvialis-FLR Interface Specification. Every
 measured figure names the run that it comes from. The figures below are from R8, which signs off at both
-levels. A figure that R8 did not measure keeps the label of the run that did.
+levels. R9 (release 1.2) rebuilt both levels from a clean checkout into the same layout files as R8's (the
+same database and GDS hashes), and its sign-off gives the same figures. R9 also times ``scan_en`` in shift
+(section Shift) and writes the hand-off constraints per corner (section Hand-off views). A figure that R8
+did not measure keeps the label of the run that did.
 
 
 Outline and placements
@@ -581,29 +584,119 @@ chain's clock (see Port budgets). ``scan_en`` is also the test enable of every c
 register shifts.
 
 ``test_mode`` is held at 1 for the whole test. ``scan_en`` feeds the scan flops and clock gates of both
-clocks. Sign-off's shift mode holds ``scan_en`` at 1 and times the shift paths alone, so the timing of
-``scan_en`` itself at the top is not signed off. It cannot be under the specification's limits. Every port
-must have at least half of its clock's period (5 ns) as its budget, and every path between the two
-asynchronous clocks is bounded by a maximum delay of at most one core period (1.176 ns), counted from the
-launching clock edge with the external delay included. Whichever clock the budget of ``scan_en`` counts
-from, its paths to the registers of the other clock then arrive at least 3.8 ns after the bound. A false
-path or a clock group in its place would remove the crossing's bound, which sign-off does not accept. R5's
-sign-off, which timed ``scan_en`` against ``clk``, missed by 4,654 ps (SS) from ``scan_en`` to an APB-side
-register. Inside each slice, which has one clock, ``scan_en`` is timed in the slice's own sign-off with its
-5 ns budget.
+clocks and of the four slices. Its budget is half of the test period (5 ns), counted from the reference
+register of ``clk``. Its paths into the registers of ``apb_clk`` are a crossing, bounded by one test period
+(10 ns) from the pin with the external delay included, and they have no hold relation: the tester changes
+``scan_en`` only while both clocks are stopped, so the bound is a settling time. Sign-off's shift mode
+leaves ``scan_en`` free and times it, together with the shift and capture paths, at the test clock.
 
-The tester must therefore settle ``scan_en`` at 1 before the first shift edge of either clock and hold it
-for the whole shift. It may change ``scan_en`` only while both clocks are stopped. The ``scan_en`` net is a
-chain of buffers. In R6 it reaches the last scan flop about 3.2 ns after the pin at SS, 1.16 ns to the
-``scan_en`` pin of ``u_slice1`` and 2.01 ns from there inside the slice. This figure is measured, not signed
-off, and R7 and R8 have no measurement of it, because its timing holds ``scan_en`` constant.
+The worst ``scan_en`` paths of R9, from flat timing of both final netlists with each level's extracted
+parasitics, are below. A slack into ``apb_clk`` registers is against the 10 ns bound. The top's own
+sign-off, which takes the slices from their views, reads the worst hold of ``scan_en`` at +6.8 ps (FF) on
+the same return-buffer register as flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - ``scan_en`` into
+     - Setup, SS (ps)
+     - Hold, SS (ps)
+     - Setup, FF (ps)
+     - Hold, FF (ps)
+   * - clock gates (test enables)
+     - +2,071.0
+     - +254.6
+     - +3,325.0
+     - +142.1
+   * - top, ``clk`` registers
+     - +2,719.4
+     - +27.1
+     - +3,696.5
+     - +5.0
+   * - top, ``apb_clk`` registers
+     - +4,025.4
+     - none (crossing)
+     - +4,402.6
+     - none (crossing)
+   * - ``u_slice0`` registers
+     - +1,658.9
+     - +995.3
+     - +3,064.3
+     - +550.6
+   * - ``u_slice1`` registers
+     - +1,236.5
+     - +1,330.8
+     - +2,839.4
+     - +734.9
+   * - ``u_slice2`` registers
+     - +2,370.9
+     - +440.5
+     - +3,470.6
+     - +220.7
+   * - ``u_slice3`` registers
+     - +2,023.4
+     - +715.2
+     - +3,286.2
+     - +367.0
+
+The tester must settle ``scan_en`` before the first shift edge of either clock and hold it for the whole
+shift. It may change ``scan_en`` only while both clocks are stopped.
 
 Capture
 -------
 
-Sign-off times capture in functional mode, at 850 MHz with ``test_mode`` and ``scan_en`` at 0. Capture at
-the test clock with ``test_mode`` = 1 is timed only by the flow's own shift constraints, which leave
-``scan_en`` free for repair, not by sign-off.
+Sign-off times capture at speed in functional mode, at 850 MHz with ``test_mode`` and ``scan_en`` at 0.
+Capture at the test clock, with ``test_mode`` = 1 and ``scan_en`` = 0, is timed by sign-off's shift mode,
+in which ``scan_en`` is free. In R9 the worst setup slack of that mode is +321.6 ps at SS, on the APB
+crossing into ``u_status.response_q`` against its 1.176 ns bound, and +720.7 ps at FF. Its worst hold is
+the ``scan_en`` path above, +6.8 ps at FF.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels from the final databases into build/handoff, with a
+manifest of their sizes and hashes. Each level has its GDS (the top's with its four slices), a LEF
+abstract, its netlist, Liberty timing models and SPEF at SS, TT and FF, and one SDC file per mode and
+corner (for example ``pluvialis_flr.shift.slow.sdc``). The SDC files are written by the timer from the
+final database once the port budgets' reference registers are chosen, so every port delay names its clock
+and the clock pin of its reference register (``-reference_pin``). That register differs by corner, hence
+one file per corner. The files need no other script. Each is read back in a plain OpenSTA session that
+loads only the hand-off netlist, Liberty and SPEF of its level, and the read must give no error, no
+warning from an SDC line and no unconstrained endpoint. The worst slacks of that read-back for R9 are
+below, in ps. The top's hold figures are lower than its own sign-off's (+24.3 and +10.2 ps in functional
+mode at SS and FF). The read-back takes the slices from their hand-off Liberty models, where sign-off takes
+the views that the flow writes for the top, and the difference between the two models was not analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``ctx_slice``, func
+     - +76.6
+     - +28.0
+     - +388.5
+     - +12.0
+   * - ``ctx_slice``, shift
+     - +2,834.5
+     - +28.0
+     - +3,723.5
+     - +12.0
+   * - ``pluvialis_flr``, func
+     - +26.7
+     - +17.0
+     - +179.1
+     - +7.1
+   * - ``pluvialis_flr``, shift
+     - +321.6
+     - +17.0
+     - +720.7
+     - +6.8
 
 
 Estimates

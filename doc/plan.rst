@@ -811,11 +811,11 @@ testbench.
 Implementation status
 =====================
 
-Both levels sign off. Run R8 built them from a clean checkout through routing, a repair stage after
-routing, fill and GDS at ``LIVE_QUEUE_DEPTH`` = 12, and ``signoff run`` gives SIGNOFF PASS at both, with
-the release bars too. Flat timing of both levels passes at every corner in both modes, and so do the
-project's own checks. The timing of ``scan_en`` itself in shift mode stays outside sign-off, because the
-locked limits do not allow it (see the integration notes, section Scan). ``make signoff`` runs sign-off at
+Both levels sign off. Run R9 (release 1.2) built them from a clean checkout through routing, a repair
+stage after routing, fill and GDS at ``LIVE_QUEUE_DEPTH`` = 12, into the same layout files as R8, and
+``signoff run`` gives SIGNOFF PASS at both, with the release bars too, with ``scan_en`` timed in shift
+mode. Flat timing of both levels passes at every corner in both modes, and so do the project's own
+checks. The ECO of release 1.3 is under way (section ECO of release 1.3). ``make signoff`` runs sign-off at
 both levels with flat timing and the project's own checks, and ``make handoff`` writes the views for chip
 integration. The measured figures, each with the run and commit that made it, are kept in the README's
 table of targets, and the runs are recorded in runs/.

@@ -11,7 +11,7 @@ contexts, MSI-X vectors and translation entries of 512 functions in six SRAMs, a
 
 ![Routed top, run R9](runs/pluvialis_flr_routed.png)
 
-The routed top of run R9 (release 1.2): the four slices (blue, their origin corner marked) in two rows either side of
+The routed top of run R9 (release 1.2), drawn from R8's final database, which is the same file: the four slices (blue, their origin corner marked) in two rows either side of
 the spine, the tag table against the west edge, the four counter memories split around the mouth of the
 channel between the slice rows, and the pins by edge and group. The routed slice of R9 is in
 runs/ctx_slice_routed.png.

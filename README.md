@@ -20,8 +20,8 @@ runs/ctx_slice_routed.png.
 d722e0f with an empty build folder in one `make signoff`, and every figure below comes from it. Its
 layouts are the same files as R8's (same database and GDS hashes): its changes to the flow (the tree hook's
 query, the shift constraints) leave every database as it was. `signoff run` gives `SIGNOFF PASS` for
-`ctx_slice` and for `pluvialis_flr`, now with `scan_en` timed in shift mode, and the slice passes the
-release bars too (the top's release run had not finished at landing). Flat timing of both levels
+`ctx_slice` and for `pluvialis_flr`, now with `scan_en` timed in shift mode, and again with the release
+bars. Flat timing of both levels
 together, every placement, both modes, at SS, TT and FF, passes, and so do the project's own checks
 (floorplan, SLVT share, scan shift, four-state, feed points, budget tables). Nothing is open, so there is
 no `signoff/pending`.
@@ -162,7 +162,7 @@ Verdicts on R9's final databases:
 | Level | `signoff run --record` (R9) | `signoff run --release` | Open |
 |---|---|---|---|
 | `ctx_slice` | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | none |
-| `pluvialis_flr` | SIGNOFF PASS (29 passed) | not finished at landing: every check it had reached had passed, and it was in DRC (R9's own run passed DRC on the same GDS) | none |
+| `pluvialis_flr` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | none |
 
 `make handoff` then wrote the views of both levels from R9's databases, with SDC files per mode and corner
 that name every port budget's reference pin and read back in a plain OpenSTA session on the hand-off views

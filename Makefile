@@ -18,10 +18,11 @@ help:
 	@echo "make ci        checks run on every landing (README, Test)"
 	@echo "make sim       testbench runs on the RTL"
 	@echo "make model     Murphi models of the protocol and the slice pipeline"
-	@echo "make layout    both levels from a clean checkout to GDS, the slice first"
-	@echo "make signoff   the layouts, sign-off of both levels, flat timing and the project's own checks"
-	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels for chip integration"
+	@echo "make layout    both levels from a clean checkout to GDS, the slice first, then the ECO of release 1.3"
+	@echo "make signoff   the layouts, sign-off of both levels and of the ECO'd top, flat timing and the project's own checks"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and the ECO'd top for chip integration"
 	@echo "make eco-synth the ECO's patched copy of the sources (eco-source) and its synthesis"
+	@echo "make eco-layout the ECO's layout stage on the routed top"
 
 # checks on every landing: sign-off's function checks at both levels and on
 # the ECO's patched copy, and the flow of the slice through placement with the
@@ -44,5 +45,6 @@ ci-flow:
 
 .PHONY: ci-eco ci-flow
 
-# both layouts from a clean checkout, the slice and its views first
-layout: layout-ctx_slice views-ctx_slice layout-pluvialis_flr
+# both layouts from a clean checkout, the slice and its views first, then the
+# ECO of release 1.3 on the routed top
+layout: layout-ctx_slice views-ctx_slice layout-pluvialis_flr eco-layout

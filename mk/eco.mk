@@ -48,7 +48,9 @@ eco-source: $(ECO_BUILD)/patched.txt
 eco-synth: $(ECO_BUILD)/synth.v
 .PHONY: eco-source eco-synth
 
-# The layout ECO edits the routed top in place of a new run of the flow.
+# The layout ECO edits the routed top in place of a new run of the flow. Its
+# thread count is pinned, since routing repeats exactly only at a fixed count.
+ECO_THREADS := 4
 ECO_LAYOUT_INPUTS := eco/underflow_func.tcl flow/scripts/open.tcl flow/pluvialis_flr/settings.tcl \
   flow/pluvialis_flr/route_settings.tcl $(wildcard constraints/pluvialis_flr.*.sdc)
 
@@ -58,7 +60,7 @@ $(ECO_BUILD)/stamps/layout.hash: build/pluvialis_flr/stamps/final.hash $(ECO_LAY
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/stamps/layout.hash build/pluvialis_flr/final.odb
 	@mkdir -p $(ECO_BUILD)/logs
 	set -o pipefail; set -a; . build/pluvialis_flr/flow.env; set +a; \
-	  FLOW_LEVEL=pluvialis_flr FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_DESIGN=pluvialis_flr \
+	  FLOW_LEVEL=pluvialis_flr FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS) FLOW_DESIGN=pluvialis_flr \
 	  ECO_START=build/pluvialis_flr/final.odb \
 	  openroad -no_init -no_splash -exit eco/underflow_func.tcl 2>&1 | tee $(ECO_BUILD)/logs/underflow_func.log
 

@@ -15,22 +15,29 @@ HANDOFF_SDC_ctx_slice_shift := constraints/ctx_slice.shift.sdc constraints/ctx_s
 HANDOFF_SDC_pluvialis_flr_func := constraints/pluvialis_flr.func.sdc constraints/pluvialis_flr.scan.sdc
 HANDOFF_SDC_pluvialis_flr_shift := constraints/pluvialis_flr.shift.sdc constraints/pluvialis_flr.scan.sdc
 
+# Each level's final database and sign-off run. Release 1.3 delivers the
+# ECO'd top, with the name and ports of the top.
+HANDOFF_BUILD_ctx_slice := build/ctx_slice
+HANDOFF_BUILD_pluvialis_flr := build/eco
+HANDOFF_SIGNOFF_ctx_slice := $(SIGNOFF_OUT)/ctx_slice
+HANDOFF_SIGNOFF_pluvialis_flr := $(SIGNOFF_OUT)/pluvialis_flr_eco
+
 # the top is modelled with the slice's hand-off view of the same corner
 HANDOFF_SLICE_pluvialis_flr = $(HANDOFF)/ctx_slice/ctx_slice_$(1).lib
 
 define handoff_corner_rules
-$(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef: build/$(1)/final.odb
+$(HANDOFF_SIGNOFF_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef: $(HANDOFF_BUILD_$(1))/final.odb
 	@echo "$$@ is missing or older than $$<: run make signoff first" >&2; exit 1
 
-$(HANDOFF)/$(1)/$(1)_$(2).spef: $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(HANDOFF_SIGNOFF_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_$(2).lib: build/$(1)/final.odb $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef \
+$(HANDOFF)/$(1)/$(1)_$(2).lib: $(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_SIGNOFF_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef \
   scripts/handoff_views.tcl $(wildcard constraints/$(1).*.sdc) $(call HANDOFF_SLICE_$(1),$(2))
 	@mkdir -p $$(@D) build/$(1)/reports
-	$$(call run_openroad,$(1),scripts/handoff_views.tcl,handoff_$(2),FLOW_CORNERS=$(2) HANDOFF_DIR=$$(@D) \
-	  HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef \
+	$$(call run_openroad,$(1),scripts/handoff_views.tcl,handoff_$(2),FLOW_BUILD=$(HANDOFF_BUILD_$(1)) FLOW_CORNERS=$(2) HANDOFF_DIR=$$(@D) \
+	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef \
 	  HANDOFF_ARRIVALS=build/$(1)/reports/handoff_arrival_$(2).txt \
 	  $(if $(HANDOFF_SLICE_$(1)),HANDOFF_SLICE_LIB=$(CURDIR)/$(call HANDOFF_SLICE_$(1),$(2))))
 endef
@@ -38,28 +45,28 @@ endef
 # Each mode's constraints as written by the timer once the port budgets'
 # reference registers are chosen, which they are at each corner apart.
 define handoff_sdc_rules
-$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: build/$(1)/final.odb $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef \
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_SIGNOFF_$(1))/parasitics/$(SIGNOFF_CORNER_$(3)).spef \
   scripts/handoff_sdc.tcl $(HANDOFF_SDC_$(1)_$(2)) constraints/port_reference.tcl $(call HANDOFF_SLICE_$(1),$(3))
 	@mkdir -p $$(@D)
-	$$(call run_openroad,$(1),scripts/handoff_sdc.tcl,handoff_sdc_$(2)_$(3),FLOW_CORNERS=$(3) \
+	$$(call run_openroad,$(1),scripts/handoff_sdc.tcl,handoff_sdc_$(2)_$(3),FLOW_BUILD=$(HANDOFF_BUILD_$(1)) FLOW_CORNERS=$(3) \
 	  HANDOFF_SOURCES='$(HANDOFF_SDC_$(1)_$(2))' HANDOFF_SDC=$$@ \
-	  HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef \
+	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF_$(1))/parasitics/$(SIGNOFF_CORNER_$(3)).spef \
 	  $(if $(HANDOFF_SLICE_$(1)),HANDOFF_SLICE_LIB=$(CURDIR)/$(call HANDOFF_SLICE_$(1),$(3))))
 endef
 
 define handoff_level_rules
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_BUILD_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # the netlist is written with the final database
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.odb
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_BUILD_$(1))/final.odb
 	@mkdir -p $$(@D)
-	cp build/$(1)/final.v $$@
+	cp $(HANDOFF_BUILD_$(1))/final.v $$@
 
-$(HANDOFF)/$(1)/$(1).lef: build/$(1)/final.odb scripts/handoff_lef.tcl
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_BUILD_$(1))/final.odb scripts/handoff_lef.tcl
 	@mkdir -p $$(@D)
-	$$(call run_openroad,$(1),scripts/handoff_lef.tcl,handoff_lef,HANDOFF_DIR=$$(@D))
+	$$(call run_openroad,$(1),scripts/handoff_lef.tcl,handoff_lef,FLOW_BUILD=$(HANDOFF_BUILD_$(1)) HANDOFF_DIR=$$(@D))
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(1),$(corner))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\

@@ -84,11 +84,12 @@ own-checks: build/ctx_slice/final.odb build/ctx_slice/2_5_pdn.odb build/pluviali
 	  && cmp $(SIGNOFF_OUT)/bumps.toml signoff/pluvialis_flr.bumps.toml && echo "the feed points match the final layout")
 
 # the same checks on the ECO'd top and its patched RTL; scan chain 0 holds
-# the ECO's registers
+# the ECO's 11 registers
+ECO_CHAIN_0 := 2940
 own-checks-eco: build/eco/final.odb build/eco/patched.txt build/ctx_slice/final.odb
 	$(call record,floorplan_pluvialis_flr_eco,env CHECK_LEVEL=pluvialis_flr CHECK_DB=build/eco/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 	$(call record,slvt_share_eco,scripts/slvt_share build/eco/final.v)
-	$(call record,scan_shift_pluvialis_flr_eco,env SCAN_SHIFT_DIR=build/scan_shift/pluvialis_flr_eco tests/scan_shift.sh pluvialis_flr build/eco/final.v build/ctx_slice/final.v)
+	$(call record,scan_shift_pluvialis_flr_eco,env SCAN_SHIFT_DIR=build/scan_shift/pluvialis_flr_eco SCAN_SHIFT_LENGTHS=0:$(ECO_CHAIN_0) tests/scan_shift.sh pluvialis_flr build/eco/final.v build/ctx_slice/final.v)
 	$(call record,four_state_eco,env FOUR_STATE_DIR=build/four_state_eco tests/four_state.sh build/eco/src/rtl)
 	$(call record,bumps_current_eco,BUMP_DB=build/eco/final.odb BUMP_OUT=$(SIGNOFF_OUT)/bumps_eco.toml \
 	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl \
@@ -136,3 +137,14 @@ picture-%:
 	KLAYOUT_HOME=build/picture QT_QPA_PLATFORM=offscreen klayout -z -r scripts/layout_png.py \
 	  -rd geometry=build/picture/$*.txt -rd title=$* -rd out=runs/$*_routed.png -rd width=900
 .PHONY: picture-%
+
+# the ECO'd top with the ECO's cells marked
+picture-eco:
+	@test -f build/eco/final.odb || { echo "no database build/eco/final.odb"; exit 1; }
+	@mkdir -p build/picture
+	PICTURE_DB=build/eco/final.odb PICTURE_GEOMETRY=build/picture/eco.txt \
+	  PICTURE_HIGHLIGHT='eco_* u_status.underflow_func_q*' openroad -no_init -no_splash -exit scripts/layout_png.tcl
+	KLAYOUT_HOME=build/picture QT_QPA_PLATFORM=offscreen klayout -z -r scripts/layout_png.py \
+	  -rd geometry=build/picture/eco.txt -rd "title=pluvialis_flr, release 1.3" \
+	  -rd out=runs/pluvialis_flr_eco_routed.png -rd width=900
+.PHONY: picture-eco

@@ -2,7 +2,7 @@ import pya
 
 # geometry dumped from the database
 die = None
-cells, macros, macro_pins, pins = [], [], [], []
+cells, macros, macro_pins, pins, highlights = [], [], [], [], []
 for line in open(geometry):
     kind, *values = line.split()
     if kind == "die":
@@ -15,6 +15,10 @@ for line in open(geometry):
         macro_pins.append((values[0], pya.DBox(*map(float, values[1:]))))
     elif kind == "pin":
         pins.append((values[0], pya.DBox(*map(float, values[2:]))))
+    elif kind == "highlight":
+        highlights.append(pya.DBox(*map(float, values)))
+    else:
+        raise RuntimeError("unknown line in %s: %s" % (geometry, line.strip()))
 if die is None or not macros:
     raise RuntimeError("no die or no macro in " + geometry)
 partitions = [macro for macro in macros if macro[0] == "partition"]
@@ -125,6 +129,11 @@ for kind, name, master, orientation, box, origin in macros:
 for name, box in macro_pins:
     tick(box, frames[name], -5, colors[owner[name]][1])
 
+# marked cells in red, at least 4 pixels wide so that a single cell shows
+for box in highlights:
+    grow = max(0.0, 2.0 / scale - box.width() / 2), max(0.0, 2.0 / scale - box.height() / 2)
+    rectangle(box.enlarged(*grow), "#e0001b", "#e0001b")
+
 # pins as ticks outside the die, coloured by name group
 def group(name):
     return name.split("_")[0].split("[")[0]
@@ -141,6 +150,8 @@ y = image.height() - legend_height / 2 + 4
 text = "%s, %.1f x %.1f um, marked corner = partition origin, pins:" % (title, die.width(), die.height())
 if not partitions:
     text = "%s, %.1f x %.1f um, pins:" % (title, die.width(), die.height())
+if highlights:
+    text = text.replace(", pins:", ", red: %d ECO cells, pins:" % len(highlights))
 painter.setPen(pya.QColor("#000000"))
 painter.drawText(x, y, text)
 x += metrics.width(text) + 8

@@ -33,6 +33,23 @@ if {$macros == 0} {
   error "no macro or partition in $::env(PICTURE_DB)"
 }
 
+# cells to mark, by name pattern (an ECO's new cells); a pattern that
+# matches nothing is an error
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+  foreach pattern $::env(PICTURE_HIGHLIGHT) {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        puts $out "highlight [microns [$inst getBBox]]"
+        incr found
+      }
+    }
+    if {$found == 0} {
+      error "no cell matches $pattern in $::env(PICTURE_DB)"
+    }
+  }
+}
+
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {

@@ -341,6 +341,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--clock", action="append", default=[], help="CHAIN:PORT, the clock of a chain")
     parser.add_argument("--through", action="append", default=[], help="INSTANCE:FIRST, partition chains from FIRST on")
+    parser.add_argument("--length", action="append", default=[], help="CHAIN:FLOPS, the expected length of a chain")
     parser.add_argument("--include", required=True)
     parser.add_argument("--instance", required=True)
     parser.add_argument("files", nargs="+")
@@ -359,6 +360,10 @@ def main():
 
     # expected clock and partition of each chain
     clocks = dict(item.split(":") for item in arguments.clock)
+    lengths = {int(chain): int(flops) for chain, flops in (item.split(":") for item in arguments.length)}
+    if any(chain >= arguments.chains for chain in lengths):
+        print(f"an expected length names a chain beyond {arguments.chains - 1}")
+        return 1
     cells = {name: cell for cell, name, _ in modules[arguments.top].instances}
     partitions = {}
     for item in arguments.through:
@@ -381,6 +386,8 @@ def main():
             result["problem"] = result["problem"] or f"through {expected} expected"
         if result["length"] == 0:
             result["problem"] = result["problem"] or "no flop"
+        if chain in lengths and result["length"] != lengths[chain]:
+            result["problem"] = result["problem"] or f"{lengths[chain]} flops expected"
         through = "".join(f", through {name} chain {index}" for name, index in result["partitions"])
         clock = " ".join(sorted(result["clocks"])) or "none"
         state = f"broken, {result['problem']}" if result["problem"] else "traced"

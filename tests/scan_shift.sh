@@ -19,16 +19,19 @@ case $level in
   ctx_slice)
     chains=4
     expected=(--clock 0:clk --clock 1:clk --clock 2:clk --clock 3:clk)
+    lengths=(0:1065 1:1066 2:1066 3:1066)
     netlists=("$netlist")
     memories=(fakeram_256x128 fakeram_256x64)
     ;;
   pluvialis_flr)
     chains=20
     expected=(--clock 0:clk --clock 1:clk --clock 2:clk --clock 3:apb_clk)
+    lengths=(0:2929 1:2929 2:2929 3:78)
     for slice in 0 1 2 3; do
       expected+=(--through u_slice$slice:$((4 + 4 * slice)))
       for index in 0 1 2 3; do
         expected+=(--clock $((4 + 4 * slice + index)):clk)
+        lengths+=($((4 + 4 * slice + index)):$([ $index -eq 0 ] && echo 1065 || echo 1066))
       done
     done
     netlists=("$netlist" "$slice_netlist")
@@ -38,6 +41,18 @@ case $level in
     fail "unknown level $level"
     ;;
 esac
+
+# Each chain's expected length: the frozen layout's, as the integration notes
+# give them. SCAN_SHIFT_LENGTHS="CHAIN:FLOPS ..." replaces the named chains'
+# (an ECO that adds scan flops).
+for item in ${SCAN_SHIFT_LENGTHS:-}; do
+  [[ $item =~ ^[0-9]+:[0-9]+$ ]] || fail "SCAN_SHIFT_LENGTHS item $item is not CHAIN:FLOPS"
+  lengths=("${lengths[@]/#${item%%:*}:*/}")
+  lengths+=("$item")
+done
+for item in "${lengths[@]}"; do
+  if [ -n "$item" ]; then expected+=(--length "$item"); fi
+done
 
 for tool in iverilog vvp python3; do
   command -v $tool > /dev/null || fail "$tool not found"

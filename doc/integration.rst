@@ -11,6 +11,12 @@ same database and GDS hashes), and its sign-off gives the same figures. R9 also 
 (section Shift) and writes the hand-off constraints per corner (section Hand-off views). A figure that R8
 did not measure keeps the label of the run that did.
 
+Release 1.3 delivers the top with the ECO that adds ``UNDERFLOW_FUNC`` (run R10). The ECO keeps every
+port, pin, pin order, the outline, the placement of every cell of release 1.2 and the supply layers V7 to
+M9, and the slice is not touched, so the outline, pins, placements, routing layers, power and clocking
+figures below hold for it. What it changes for integration is given where it applies: scan chain 0
+(section Scan), the ``scan_en`` and capture slacks (sections Shift and Capture) and the hand-off views
+(section Hand-off views). Its sign-off figures against release 1.2's are in runs/runs.rst, R10.
 
 Outline and placements
 ======================
@@ -203,6 +209,8 @@ register of the top's own, the one nearest the mean clock arrival of the top's r
 registers left out. Sign-off of the top and flat timing of both levels use the same reference. Ports on
 ``apb_clk`` count from the APB-side register nearest the mean of that clock's registers. The clock
 insertion delay inside the block then cancels against an external clock of the same latency (see Clocks).
+The slacks in the table below are those of the ECO'd top of release 1.3 (R10), which moves the reference
+registers by a few ps against R9.
 
 .. include:: generated/port_budgets.rst
 
@@ -228,7 +236,8 @@ hold budgets from the one nearest the mean at the fast corner.
 The top's side covers the longest top-level route to the pin in any of the four placements. Every slice
 input is registered at its pin and every output is driven from a register, so each budget covers one wire
 segment and the boundary buffers. The budgets must hold in all four placements, which flat timing of both
-final netlists checks with each level's extracted parasitics and the slice's in every placement.
+final netlists checks with each level's extracted parasitics and the slice's in every placement. The flat
+slacks in the table below are from flat timing of the ECO'd top of release 1.3 with its slices (R10).
 
 .. include:: generated/slice_budgets.rst
 
@@ -547,9 +556,15 @@ outside the chains.
    * - Chains
      - Level
      - Clock
-     - Flops per chain (R8)
+     - Flops per chain (R10)
      - Note
-   * - 0 to 2
+   * - 0
+     - top
+     - ``clk``
+     - 2,940
+     - non-inverting; the 11 ``UNDERFLOW_FUNC`` registers of the ECO of release 1.3 (release 1.2: 2,929,
+       inverting)
+   * - 1 and 2
      - top
      - ``clk``
      - 2,929
@@ -571,7 +586,10 @@ outside the chains.
      -
 
 A chain is inverting when its output shows the complement of the bit shifted in. The figures are from the
-scan shift check of the final netlist of R8, which shifts through every chain.
+scan shift check of the ECO'd netlist of R10, which shifts through every chain and holds each to the length
+above; the slice chains and chains 1 to 3 are the same in R8's netlist. The ECO's registers sit on chain 0
+between ``u_status.pass_cycles_q[1][5]`` and ``u_status.pass_cycles_q[0][5]``, so chain 0 turns
+non-inverting: every scan flop's output is inverted, and the chain now holds an even number of them.
 
 Shift
 -----
@@ -590,10 +608,11 @@ register of ``clk``. Its paths into the registers of ``apb_clk`` are a crossing,
 ``scan_en`` only while both clocks are stopped, so the bound is a settling time. Sign-off's shift mode
 leaves ``scan_en`` free and times it, together with the shift and capture paths, at the test clock.
 
-The worst ``scan_en`` paths of R9, from flat timing of both final netlists with each level's extracted
-parasitics, are below. A slack into ``apb_clk`` registers is against the 10 ns bound. The top's own
-sign-off, which takes the slices from their views, reads the worst hold of ``scan_en`` at +6.8 ps (FF) on
-the same return-buffer register as flat timing.
+The worst ``scan_en`` paths of the ECO'd top of release 1.3 (R10), from flat timing of both final
+netlists with each level's extracted parasitics, are below. A slack into ``apb_clk`` registers is against
+the 10 ns bound. The top's own sign-off, which takes the slices from their views, reads the worst hold of
+``scan_en`` at +5.0 ps (FF) on the same return-buffer register as flat timing (R9: +6.8 ps; the input's
+reference register changed when the ECO's registers joined the mean clock arrival).
 
 .. list-table::
    :header-rows: 1
@@ -605,40 +624,40 @@ the same return-buffer register as flat timing.
      - Setup, FF (ps)
      - Hold, FF (ps)
    * - clock gates (test enables)
-     - +2,071.0
-     - +254.6
+     - +2,069.6
+     - +253.8
      - +3,325.0
-     - +142.1
+     - +142.4
    * - top, ``clk`` registers
-     - +2,719.4
-     - +27.1
+     - +2,717.9
+     - +25.8
      - +3,696.5
      - +5.0
    * - top, ``apb_clk`` registers
-     - +4,025.4
+     - +4,023.7
      - none (crossing)
-     - +4,402.6
+     - +4,402.5
      - none (crossing)
    * - ``u_slice0`` registers
-     - +1,658.9
-     - +995.3
+     - +1,657.4
+     - +994.0
      - +3,064.3
-     - +550.6
+     - +550.7
    * - ``u_slice1`` registers
-     - +1,236.5
-     - +1,330.8
+     - +1,235.1
+     - +1,329.5
      - +2,839.4
      - +734.9
    * - ``u_slice2`` registers
-     - +2,370.9
-     - +440.5
-     - +3,470.6
-     - +220.7
+     - +2,369.4
+     - +439.2
+     - +3,470.5
+     - +220.8
    * - ``u_slice3`` registers
-     - +2,023.4
-     - +715.2
-     - +3,286.2
-     - +367.0
+     - +2,021.9
+     - +713.9
+     - +3,286.1
+     - +367.1
 
 The tester must settle ``scan_en`` before the first shift edge of either clock and hold it for the whole
 shift. It may change ``scan_en`` only while both clocks are stopped.
@@ -648,24 +667,25 @@ Capture
 
 Sign-off times capture at speed in functional mode, at 850 MHz with ``test_mode`` and ``scan_en`` at 0.
 Capture at the test clock, with ``test_mode`` = 1 and ``scan_en`` = 0, is timed by sign-off's shift mode,
-in which ``scan_en`` is free. In R9 the worst setup slack of that mode is +321.6 ps at SS, on the APB
-crossing into ``u_status.response_q`` against its 1.176 ns bound, and +720.7 ps at FF. Its worst hold is
-the ``scan_en`` path above, +6.8 ps at FF.
+in which ``scan_en`` is free. On the ECO'd top of release 1.3 (R10) the worst setup slack of that mode is
++296.5 ps at SS, on the APB crossing into ``u_status.response_q[4]`` against its 1.176 ns bound, whose
+read data now passes the ECO's read-data term (R9: +321.6 ps), and +680.3 ps at FF. Its worst hold is the
+``scan_en`` path above, +5.0 ps at FF.
 
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels from the final databases into build/handoff, with a
-manifest of their sizes and hashes. Each level has its GDS (the top's with its four slices), a LEF
+``make handoff`` writes the views of the slice and of the ECO'd top of release 1.3 from their final
+databases into build/handoff, with a manifest of their sizes and hashes. Each level has its GDS (the top's with its four slices), a LEF
 abstract, its netlist, Liberty timing models and SPEF at SS, TT and FF, and one SDC file per mode and
 corner (for example ``pluvialis_flr.shift.slow.sdc``). The SDC files are written by the timer from the
 final database once the port budgets' reference registers are chosen, so every port delay names its clock
 and the clock pin of its reference register (``-reference_pin``). That register differs by corner, hence
 one file per corner. The files need no other script. Each is read back in a plain OpenSTA session that
 loads only the hand-off netlist, Liberty and SPEF of its level, and the read must give no error, no
-warning from an SDC line and no unconstrained endpoint. The worst slacks of that read-back for R9 are
-below, in ps. The top's hold figures are lower than its own sign-off's (+24.3 and +10.2 ps in functional
+warning from an SDC line and no unconstrained endpoint. The worst slacks of that read-back for release 1.3
+(the slice of R9, the ECO'd top of R10) are below, in ps. The top's hold figures are lower than its own sign-off's (+24.3 and +10.2 ps in functional
 mode at SS and FF). The read-back takes the slices from their hand-off Liberty models, where sign-off takes
 the views that the flow writes for the top, and the difference between the two models was not analysed.
 
@@ -688,15 +708,15 @@ the views that the flow writes for the top, and the difference between the two m
      - +3,723.5
      - +12.0
    * - ``pluvialis_flr``, func
-     - +26.7
+     - +27.0
      - +17.0
-     - +179.1
+     - +181.0
      - +7.1
    * - ``pluvialis_flr``, shift
-     - +321.6
+     - +296.5
      - +17.0
-     - +720.7
-     - +6.8
+     - +680.3
+     - +5.0
 
 
 Estimates

@@ -815,9 +815,10 @@ Both levels sign off. Run R9 (release 1.2) built them from a clean checkout thro
 stage after routing, fill and GDS at ``LIVE_QUEUE_DEPTH`` = 12, into the same layout files as R8, and
 ``signoff run`` gives SIGNOFF PASS at both, with the release bars too, with ``scan_en`` timed in shift
 mode. Flat timing of both levels passes at every corner in both modes, and so do the project's own
-checks. The ECO of release 1.3 is under way (section ECO of release 1.3). ``make signoff`` runs sign-off at
-both levels with flat timing and the project's own checks, and ``make handoff`` writes the views for chip
-integration. The measured figures, each with the run and commit that made it, are kept in the README's
+checks. Run R10 took R9's routed top through the ECO of release 1.3 (section ECO of release 1.3), and the
+ECO'd top gives SIGNOFF PASS, with flat timing and the own checks passing on it. ``make signoff`` runs
+sign-off at both levels and on the ECO'd top, with flat timing and the project's own checks, and ``make
+handoff`` writes the views of the slice and the ECO'd top for chip integration. The measured figures, each with the run and commit that made it, are kept in the README's
 table of targets, and the runs are recorded in runs/.
 
 RTL freeze
@@ -898,3 +899,31 @@ the database does not repeat, so the estimates count only the cones, plus what t
 
 The sign-off goals allow twice each estimate (260 cells added, 330 nets rerouted). New nets count as
 rerouted in the estimate.
+
+The estimates above were set before the ECO ran. R10 ran it on R9's routed top (runs/runs.rst, R10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal
+     - R10
+   * - cells added
+     - 130
+     - at most 260
+     - 58
+   * - nets rerouted (sign-off's count)
+     - 165
+     - at most 330
+     - 207
+   * - cells removed, resized or moved
+     - 0
+     - kept by ``[frozen]`` placement
+     - 0
+
+The cells are fewer than estimated because the hand-written cones are smaller than the synthesized ones:
+one OAI22 per bit for the next state and one NOR2 and one OR2 per bit on the read data, with 14 gates
+shared for the address decode, the load enable and the reset. The nets are more than estimated: the stage
+reroutes every net whose pins changed, the existing address, data, clock leaf, ``scan_en``, reset and
+read-data nets among them. The clock tree gained the 11 sinks on one leaf and no buffer.

@@ -107,8 +107,12 @@ Documents: `doc/plan.rst` (the specification with its floorplan and clocking), `
   R10).
 - The lock check of the ECO's configuration has only its files item, since no locked limits carry its
   name; the configuration includes the top's. Sign-off's `faults` check has no `[[fault]]` at any level.
-- Sign-off counts 207 rerouted nets for the ECO where its layout stage counts 197; the difference was not
-  analysed. The ECO's nets are above the plan's estimate of 165 and within the goal of 330.
+- Sign-off counts 207 rerouted nets for the ECO where its layout stage counts 197. A comparison of every
+  net's wire between R9's top and the ECO'd top, run by hand, also finds 207 (58 new nets and 149 changed
+  ones, 105 of which touch no ECO cell: wires across the new cells' pins, which the stage removes). The
+  stage's count is of the nets whose wires it removed, so the other 10 are most likely nets whose kept
+  wires the detailed router changed next to the new ones; they were not identified by name. The ECO's
+  nets are above the plan's estimate of 165 and within the goal of 330.
 - Thin margins (R10, the ECO'd top): flat timing reads hold at FF from slice outputs into the top's
   registers at +1.1 ps (`u_slice0` `rsp_*`; R9 +0.9) and +1.8 ps (`u_slice1` `crd_*`), where the slice's
   own sign-off keeps +31.0 and +33.5 ps on these groups; the cause of the difference was not analysed.

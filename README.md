@@ -26,8 +26,13 @@ ECO of release 1.3 (section ECO of release 1.3 below), and `signoff run signoff/
 gives `SIGNOFF PASS` for the ECO'd top: 58 cells added, none removed, resized or moved, 207 nets
 rerouted, against goals of 260 and 330. Flat timing of each top with its four slices, every placement,
 both modes, at SS, TT and FF, passes, and so do the project's own checks (floorplan, SLVT share, scan
-shift, four-state, feed points, budget tables) on both tops. Nothing is open, so there is
-no `signoff/pending`.
+shift, four-state, feed points, budget tables) on both tops. Run R11 then rebuilt everything from a
+clean checkout with an empty build folder, both levels and then the ECO, by `make layout` at 5f89272 and
+`make -j3 signoff` at b9f51a2 (no flow, ECO or sign-off input changed between them), into the same
+databases as R9 and R10 (same MD5), and its `make signoff` passed every part: SIGNOFF PASS for
+`ctx_slice`, `pluvialis_flr` and the ECO'd top, each held by sign-off's record check to R9's and R10's
+recorded figures, and flat timing and every own check on both tops. Nothing is open, so there is no
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -88,7 +93,7 @@ KLayout and Python 3. `make model` also uses Debian's `rumur`, which it installs
 | `make sim`, `make sim-depth` | the testbench runs on the RTL; the single-slice workload at depths 4 and 12 |
 | `make model` | the Murphi models of the FLR messages and the slice pipeline (outside CI, about 12 minutes) |
 | `make layout` | both levels from a clean checkout to GDS, the slice and its views first, each with a repair stage after routing (about 2 hours 45 minutes on 8 threads), then the ECO of release 1.3 on the routed top (about 45 minutes on its pinned 4 threads) |
-| `make signoff` | the layouts with the ECO, then `signoff run` at both levels and on the ECO'd top (`signoff/pluvialis_flr_eco.toml`, after the top's own, so that two sign-offs of the top never share the memory), the slice's insertion delay and skew, flat timing of each top with its slices in both modes at every corner with the worst paths through each boundary pin group, the floorplan, SLVT, scan-shift (each chain held to its expected length) and four-state checks of the final netlists and of the ECO'd one, a check that the committed feed points match both tops, and the budget tables of the integration notes (doc/generated) from the ECO'd top; the summary lists a part that never ran as failed. About 5 hours from a clean checkout with `make -j3 signoff`, outside CI. `SIGNOFF_FLAGS=--record` writes the figures of a layout that changed on purpose to runs/signoff.csv; without it, sign-off holds each level's figures to that record |
+| `make signoff` | the layouts with the ECO, then `signoff run` at both levels and on the ECO'd top (`signoff/pluvialis_flr_eco.toml`, after the top's own, so that two sign-offs of the top never share the memory), the slice's insertion delay and skew, flat timing of each top with its slices in both modes at every corner with the worst paths through each boundary pin group, the floorplan, SLVT, scan-shift (each chain held to its expected length) and four-state checks of the final netlists and of the ECO'd one, a check that the committed feed points match both tops, and the budget tables of the integration notes (doc/generated) from the ECO'd top; the summary lists a part that never ran as failed. About 5 hours from a clean checkout (R11: `make layout` 2 h 41 min, then `make -j3 signoff` 2 h 11 min, beside other runs on the machine), outside CI. `SIGNOFF_FLAGS=--record` writes the figures of a layout that changed on purpose to runs/signoff.csv; without it, sign-off holds each level's figures to that record |
 | `make handoff` | after `make signoff`: the views of the slice and of the ECO'd top (release 1.3) for chip integration in build/handoff (GDS, the top's with its four slices; LEF abstracts; Liberty at SS, TT and FF; netlists; SPEF per corner; SDC per mode and corner, written by the timer with every port budget's reference pin named), held to each other by scripts/check_views.py, which also reads each SDC back on the hand-off views alone, and a manifest of their sizes, hashes, commit and read-back slacks |
 | `make eco-source`, `make eco-synth`, `make eco-layout` | the ECO's patched copy of the RTL, bench and models in build/eco/src (the patches of eco/ applied to a copy), its synthesis by the top's configuration, and the ECO's layout stage on the routed top (build/eco) |
 | `make budgets` | the pin-group and port-budget tables of the integration notes from the last sign-off and flat timing |
@@ -104,7 +109,8 @@ Documents: `doc/plan.rst` (the specification with its floorplan and clocking), `
 ## Open items and known weaknesses
 
 - The ECO's figures come from R10, which ran in R9's build folder on R9's databases (runs/runs.rst,
-  R10).
+  R10). R11 rebuilt the same databases from a clean checkout and passed without `--record`, so its
+  figures lie within sign-off's 2% of R9's and R10's; the README's figures name R9 and R10.
 - The lock check of the ECO's configuration has only its files item, since no locked limits carry its
   name; the configuration includes the top's. Sign-off's `faults` check has no `[[fault]]` at any level.
 - Sign-off counts 207 rerouted nets for the ECO where its layout stage counts 197. A comparison of every
@@ -184,7 +190,7 @@ release 1.2's database (`[frozen]`), and has the goals of at most 260 cells adde
 (twice the plan's estimates, the plan, section ECO of release 1.3). `make signoff` runs all of it after
 both levels, and `make handoff` delivers the ECO'd top.
 
-**Verdict (R10, 339dddd).** SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, faults, record).
+**Verdict (R10, record committed at 339dddd).** SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, faults, record).
 58 cells added and 207 nets rerouted, none removed, resized or moved; every frozen category unchanged.
 Setup +27.0 ps at SS and hold +10.2 ps at FF in functional mode, shift setup +296.5 ps at SS and hold +5.0
 ps at FF, IR drop 1.25%, DRC 0, LVS pass. Flat timing of the ECO'd top with its four slices passes at
@@ -193,19 +199,21 @@ and feed-point checks pass on it. runs/runs.rst, R10, has the before-and-after t
 
 ## Release 1.3
 
-Release 1.3 is the commit tagged `release-1.3`. It delivers `ctx_slice` of R9 and the top of R10: R9's
-routed top with the ECO above. Verdicts:
+Release 1.3 is the commit tagged `release-1.3`, which also carries this README. Its flow, ECO and
+sign-off inputs are those of 339dddd, where R10's record was committed. It delivers `ctx_slice` of R9
+and the top of R10: R9's routed top with the ECO above. Verdicts:
 
 | Configuration | `signoff run` | Run | Open |
 |---|---|---|---|
 | `ctx_slice` | SIGNOFF PASS (28 passed; --release: 29 passed) | R9 | none |
 | `pluvialis_flr` (release 1.2's top, the ECO's start) | SIGNOFF PASS (29 passed; --release: 30 passed) | R9 | none |
-| `pluvialis_flr_eco` (the top of release 1.3) | SIGNOFF PASS (30 passed, --record) | R10 | none |
+| `pluvialis_flr_eco` (the top of release 1.3) | SIGNOFF PASS (30 passed, --record; --release: 31 passed) | R10 | none |
 
 `make handoff` wrote the views of the slice and of the ECO'd top from R10's build folder, and the view
 check passed with every SDC read back on the views alone (manifest in runs/handoff_manifest.txt; it names
 the checkout fbebdff as modified, by the ECO's sign-off row and the generated budget tables, both
-committed since).
+committed since). Run R11 rebuilt the release from a clean checkout with one `make layout` and one `make
+-j3 signoff` into the same databases, and passed every part of `make signoff` (runs/runs.rst, R11).
 
 Release 1.2 (tag `release-1.2`, 5f89272) described R9: both levels rebuilt from a clean checkout of
 d722e0f into the same layout files as R8, signed off with `scan_en` timed in shift mode, with hand-off

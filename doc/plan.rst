@@ -816,7 +816,8 @@ stage after routing, fill and GDS at ``LIVE_QUEUE_DEPTH`` = 12, into the same la
 ``signoff run`` gives SIGNOFF PASS at both, with the release bars too, with ``scan_en`` timed in shift
 mode. Flat timing of both levels passes at every corner in both modes, and so do the project's own
 checks. Run R10 took R9's routed top through the ECO of release 1.3 (section ECO of release 1.3), and the
-ECO'd top gives SIGNOFF PASS, with flat timing and the own checks passing on it. ``make signoff`` runs
+ECO'd top gives SIGNOFF PASS, with flat timing and the own checks passing on it. Run R11 rebuilt both levels and
+the ECO from a clean checkout into the same databases, and every part of ``make signoff`` passed. ``make signoff`` runs
 sign-off at both levels and on the ECO'd top, with flat timing and the project's own checks, and ``make
 handoff`` writes the views of the slice and the ECO'd top for chip integration. The measured figures, each with the run and commit that made it, are kept in the README's
 table of targets, and the runs are recorded in runs/.

@@ -40,6 +40,7 @@ define flat_timing
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SLICE=$(SIGNOFF_OUT)/ctx_slice \
 	    FLAT_TOP=$(3) FLAT_REPORT=$(2)/flat_$${mode}_$$corner.rpt \
 	    FLAT_BOUNDARY=$(2)/flat_$${mode}_$${corner}_boundary.rpt \
+	    FLAT_SHARES=$(2)/flat_$${mode}_$${corner}_shares.rpt \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(2)/flat_$${mode}_$$corner.log 2>&1; \
 	  status=$$?; echo "$(1)_$${mode}_$$corner: $$( [ $$status -eq 0 ] && echo pass || echo FAIL) ($$(tail -1 $(2)/flat_$${mode}_$$corner.log))" \
 	    | tee -a $(SIGNOFF_SUMMARY)'

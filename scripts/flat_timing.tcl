@@ -1,6 +1,7 @@
 # sta -exit scripts/flat_timing.tcl, with FLAT_MODE, FLAT_CORNER, FLAT_LIBS
 # (standard cells of the corner and the memories), FLAT_SLICE and FLAT_TOP
-# (sign-off output folders of the two levels), FLAT_REPORT and FLAT_BOUNDARY
+# (sign-off output folders of the two levels), FLAT_REPORT, FLAT_BOUNDARY and
+# FLAT_SHARES (the shares of each side of the slice's budgets)
 # in the environment. Times both levels as one netlist, with the slice's extracted
 # parasitics read into each of its four placements.
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -231,6 +232,10 @@ puts $boundary_report "$mode $corner: $hidden boundary paths fail flat while pas
 puts "$mode $corner: $hidden boundary paths fail flat while passing the slice's budget"
 puts $boundary_report "\n$full"
 close $boundary_report
+
+# each side of every boundary pin against its share of the slice's budget
+source [file join $project_dir scripts boundary_shares.tcl]
+set share_rows [::shares::run $slices $mode $corner $::env(FLAT_SLICE) $::env(FLAT_SHARES)]
 
 # scan enable in shift, into each group of its loads
 if {$mode eq "shift"} {

@@ -24,33 +24,43 @@ set_load 5 [all_outputs]
 # functional mode holds scan shift off; the shift mode times the scan enable
 set_case_analysis 0 [get_ports scan_en]
 
-# Port budget. Every slice pin is one register away from the top's spine
-# registers. The longest top-side route over the four placements runs from
-# a spine register to the far end of a pin group: 53 um along the port edge,
-# 5 um across half of the channel between the slice rows and 11 um across
-# half of the spine, about 70 um, and the request bus fans out to all four
-# slices, about 120 fF of wire and pins on one net. At the slow corner that
-# is about 70 ps of clock to output, 130 ps through the driving buffers and
-# up to 230 ps of wire before timing repair, plus up to 100 ps between the
-# top's and the slice's clock arrivals, near 530 ps. Inside the slice a pin
-# reaches its register through one port buffer, near 150 ps with setup. The
-# top side therefore gets half of the period (588 ps), and the slice keeps
-# 553 ps after the uncertainty.
+# Port budgets, counted from the slice register nearest the mean arrival.
+# Each pin group's budget comes from the top's side measured in flat timing
+# of release 1.3 (R10) in its worst placement, with the slices' clock pins
+# clocked 34 ps (FF) and 65 ps (SS) later by the top's tree since release 1.4
+# and the spine registers 38 and 75 ps later, less a guard of 15 ps on hold
+# and 20 ps on setup for the top's next layout, rounded to 5 ps against the
+# slice (Pluvialis-FLR Specification, section Port budgets).
+# Setup keeps half of the period on the top's side: its request and return
+# routes use at most 432 ps of it.
 set top_side [expr {0.5 * $clk_period}]
 set outside_setup [port_reference clk max]
 set outside_hold [port_reference clk min]
 
-# Hold budget. The top clocks its four placements of the slice apart from
-# each other and from its spine registers (R6: up to 77 ps at FF, with views
-# that carried 60% of the slice's insertion delay). Each pin keeps its hold
-# with data that changes 20 ps before the mean arrival on either side, so
-# that the slice's own sign-off covers every placement.
-set hold_budget -20
+# request inputs: the top's side had 49 ps against the earlier -20 ps at FF,
+# and the spine's clock moves 4 ps more than the slices'
+set_input_delay {*}$outside_setup -max $top_side [get_ports {req_*}]
+set_input_delay {*}$outside_hold -add_delay -min 15 [get_ports {req_*}]
 
-# request and scrub inputs
-set_input_delay {*}$outside_setup -max $top_side [get_ports {req_* scrub_req_* rst_n}]
-set_input_delay {*}$outside_hold -add_delay -min $hold_budget [get_ports {req_* scrub_req_* rst_n}]
+# scrub requests, from the sequencer's registers: 147 ps against -20 ps at
+# FF, less the later slice clock, capped where no input needs a hold buffer
+set_input_delay {*}$outside_setup -max $top_side [get_ports {scrub_req_*}]
+set_input_delay {*}$outside_hold -add_delay -min 40 [get_ports {scrub_req_*}]
 
-# response, credit, scrub and status outputs
-set_output_delay {*}$outside_setup -max $top_side [get_ports {rsp_* crd_* scrub_done_* stat_*}]
-set_output_delay {*}$outside_hold -add_delay -min $hold_budget [get_ports {rsp_* crd_* scrub_done_* stat_*}]
+# reset, from the top's synchronizer: 81 ps against -20 ps at FF, less the
+# later slice clock
+set_input_delay {*}$outside_setup -max $top_side [get_ports {rst_n}]
+set_input_delay {*}$outside_hold -add_delay -min 10 [get_ports {rst_n}]
+
+# Credit and response outputs. The top captures them in registers clocked up
+# to 60 ps after the reference at FF (its return buffers and credit
+# counters): the top's side needed 35 ps (FF) and 63 ps (SS) for crd_*, and
+# 30 and 69 ps for rsp_*, more than the earlier -20 ps, of which the later
+# slice clock gives 34 and 65 ps.
+set_output_delay {*}$outside_setup -max $top_side [get_ports {rsp_* crd_*}]
+set_output_delay {*}$outside_hold -add_delay -min -40 [get_ports {crd_* rsp_*}]
+
+# scrub dones and status outputs, whose top side the later slice clock helps
+set_output_delay {*}$outside_setup -max $top_side [get_ports {scrub_done_* stat_*}]
+set_output_delay {*}$outside_hold -add_delay -min 0 [get_ports {scrub_done_*}]
+set_output_delay {*}$outside_hold -add_delay -min -5 [get_ports {stat_*}]

@@ -26,16 +26,20 @@ set_load 5 [all_outputs]
 # gated register untimed. Shift and capture paths are both timed at the
 # test clock rate.
 
-# port budget, half of the test clock period and the hold budget as in functional mode
+# port budgets: half of the test clock period for setup, and the hold
+# budgets of the functional mode, whose reasons hold at any period
 set top_side [expr {0.5 * $clk_period}]
 set outside_setup [port_reference clk max]
 set outside_hold [port_reference clk min]
-set hold_budget -20
 
-# request and scrub inputs
+# request, scrub and reset inputs
 set_input_delay {*}$outside_setup -max $top_side [get_ports {req_* scrub_req_* rst_n}]
-set_input_delay {*}$outside_hold -add_delay -min $hold_budget [get_ports {req_* scrub_req_* rst_n}]
+set_input_delay {*}$outside_hold -add_delay -min 15 [get_ports {req_*}]
+set_input_delay {*}$outside_hold -add_delay -min 40 [get_ports {scrub_req_*}]
+set_input_delay {*}$outside_hold -add_delay -min 10 [get_ports {rst_n}]
 
 # response, credit, scrub and status outputs
 set_output_delay {*}$outside_setup -max $top_side [get_ports {rsp_* crd_* scrub_done_* stat_*}]
-set_output_delay {*}$outside_hold -add_delay -min $hold_budget [get_ports {rsp_* crd_* scrub_done_* stat_*}]
+set_output_delay {*}$outside_hold -add_delay -min -40 [get_ports {crd_* rsp_*}]
+set_output_delay {*}$outside_hold -add_delay -min 0 [get_ports {scrub_done_*}]
+set_output_delay {*}$outside_hold -add_delay -min -5 [get_ports {stat_*}]

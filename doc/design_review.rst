@@ -183,6 +183,73 @@ statement of work and the plan.
      - Both are given between the slices (21.4 and 44.3 um).
      - this document set
 
+Review of the port budgets of release 1.4
+=========================================
+
+The derivation of the slice's port budgets (the specification, section Port budgets) was reviewed by a
+reader who had no part in it and had only the statement of work and that section. Its first draft gave
+the findings below; the section and the budgets were changed before the slice was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The draft's ``rsp_*`` hold budget of -45 ps was 5 ps harder on the slice than its own rule gives
+       (-39.1 ps at SS with the delays measured at placement), and its cost comparison against a budget
+       alone left out the guard.
+     - medium
+     - -40 ps, as the rule gives; the comparison uses -105 ps, guard included. The slice's own run then
+       shows what the outputs cost it.
+     - flat timing's share check; the slice's hold buffers by group (R12)
+   * - 2
+     - The ``req_*`` row's register clock and path (-40.9 + 54.1 = 13.2 ps after the reference) did not add
+       up to its top side (+60.4 ps against -20, 40.4 ps after), and the text read the larger figure as an
+       arrival.
+     - medium
+     - The section says that the top's side is the flat slack less the slice's own, so it holds the flat
+       path's reconvergence credit, which the arrival figures leave out; the budget comes from the top's
+       side, which is what the share check tests.
+     - flat timing's share check (R12)
+   * - 3
+     - Three budgets left less than the stated guard (``scrub_done_*`` +13.6 ps, ``stat_*`` +13.7 ps on
+       hold at FF, ``scan_out*`` +19.4 ps on setup at SS), and four others were rounded harder than the
+       rule.
+     - medium
+     - Every budget follows the rule at FF and SS alike, rounded to 5 ps against the slice:
+       ``scrub_done_*`` 0, ``stat_*`` -5, ``scan_out*`` half period + 285, ``req_*`` +15, ``rst_n`` +10,
+       ``scan_in*`` half period + 205 and -25 (the hold at SS binds).
+     - flat timing's share check (R12)
+   * - 4
+     - The spine's later clock moves the top's own paths into and out of the spine registers (38 ps of
+       hold at FF, 75 ps of setup at SS), which the draft did not mention.
+     - medium
+     - The section states it; the spine registers drive only the slices, and the top's repair after the
+       tree sees the paths into them.
+     - the top's sign-off in both modes (R12)
+   * - 5
+     - ``scrub_req_*`` hold at SS was not shown.
+     - low
+     - Shown (+223.0 ps at worst, +98 ps expected).
+     - flat timing's share check (R12)
+   * - 6
+     - Three statements were wrong: all capture registers late at FF (u_slice3's are on time), every top
+       port held to half of the period (only the ports no other limit names), and hundreds of buffers at
+       each of four placements (it is one netlist).
+     - low
+     - Corrected.
+     - this document set
+   * - 7
+     - No shift-mode figures, so the ``scan_en`` budget could not be checked.
+     - low
+     - The ``scan_en`` rows of shift mode are in the table.
+     - flat timing's share check in shift mode (R12)
+
 Mutant survivors of run R6
 ==========================
 

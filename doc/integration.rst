@@ -226,18 +226,73 @@ so a weaker driver or a load above 5 fF needs a buffer at the chip level.
 Partition pins and budgets
 ==========================
 
-Each slice pin has half of the core period (588 ps) on the top's side, counted from the clock arrival at
-the slice register nearest the slice's mean, and the slice keeps the rest. Every slice pin also has a hold
-budget of -20 ps against the same register, as its minimum input or output delay. A run with one corner, as
-in sign-off, counts both from the register nearest the mean at that corner. The flow's sessions that time
-two corners at once count the setup budgets from the register nearest the mean at the slow corner and the
-hold budgets from the one nearest the mean at the fast corner.
+Each slice pin has a setup and a hold budget, its external delay counted from the clock arrival at the
+slice register nearest the slice's mean, at each corner; a run with one corner, as in sign-off, counts
+from the register nearest the mean at that corner. The flow's sessions that time two corners at once
+count the setup budgets from the register nearest the mean at the slow corner and the hold budgets from
+the one nearest the mean at the fast corner. Release 1.4 derives each group's budget from the top's side
+measured in flat timing, in its worst placement, with a guard (Pluvialis-FLR Specification, section Port
+budgets):
 
-The top's side covers the longest top-level route to the pin in any of the four placements. Every slice
-input is registered at its pin and every output is driven from a register, so each budget covers one wire
-segment and the boundary buffers. The budgets must hold in all four placements, which flat timing of both
-final netlists checks with each level's extracted parasitics and the slice's in every placement. The flat
-slacks in the table below are from flat timing of the ECO'd top of release 1.3 with its slices (R10).
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 18 34
+
+   * - Pin group
+     - Setup (max delay)
+     - Hold (min delay)
+     - Since
+   * - ``req_*``
+     - 588 ps (shift: half period)
+     - +10 ps
+     - release 1.4 (hold)
+   * - ``scrub_req_*``
+     - 588 ps (shift: half period)
+     - +40 ps
+     - release 1.4 (hold)
+   * - ``rst_n``
+     - 588 ps (shift: half period)
+     - +5 ps
+     - release 1.4 (hold)
+   * - ``crd_*``
+     - 588 ps (shift: half period)
+     - -40 ps
+     - release 1.4 (hold)
+   * - ``rsp_*``
+     - 588 ps (shift: half period)
+     - -45 ps
+     - release 1.4 (hold)
+   * - ``scrub_done_*``
+     - 588 ps (shift: half period)
+     - +5 ps
+     - release 1.4 (hold)
+   * - ``stat_*``
+     - 588 ps (shift: half period)
+     - 0 ps
+     - release 1.4 (hold)
+   * - ``scan_in*``
+     - half period + 210 ps
+     - -25 ps
+     - release 1.4
+   * - ``scan_out*``
+     - half period + 280 ps
+     - +20 ps
+     - release 1.4
+   * - ``scan_en`` (shift)
+     - half period + 1,640 ps
+     - +40 ps
+     - release 1.4
+   * - ``test_mode``
+     - half period
+     - -20 ps
+     - release 1.0
+
+The top's tree clocks the four slices' clock pins and the spine's clock gate four buffer stages after its
+balance point, which the budgets of ``rsp_*``, ``crd_*`` and the inputs count on. The scan ports' budgets
+carry the top's route to its own scan ports, which keep half of the period outside. Flat timing of both
+final netlists, with each level's extracted parasitics and the slice's in every placement, reports for
+every pin the slice's side (its own sign-off's slack against the budget) and the top's side (the rest of
+the flat slack), and fails where either is negative. The table below gives both and the flat slacks.
 
 .. include:: generated/slice_budgets.rst
 
@@ -717,6 +772,69 @@ the views that the flow writes for the top, and the difference between the two m
      - +17.0
      - +680.3
      - +5.0
+
+
+Make targets
+============
+
+The block is built and checked from its own checkout with the installed tools: the ``signoff`` command
+(the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
+read_slang, Verilator, Icarus Verilog, KLayout and Python 3. ``make model`` also uses Debian's ``rumur``,
+which it installs if it is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Command
+     - What it does
+   * - ``bash .ci/run``
+     - The test command. It runs ``make ci``.
+   * - ``make ci``
+     - Sign-off's lock, design, bench, coverage and mutant checks at both levels; the lock, design and
+       bench checks of the ECO's patched copy; the slice through global placement with its constraint and
+       supply checks; the early sign-off of both levels; the floorplan, scan and SLVT checks of the placed
+       slice.
+   * - ``make sim``, ``make sim-depth``
+     - The testbench runs on the RTL, and the single-slice workload at depths 4 and 12.
+   * - ``make model``
+     - The Murphi models of the FLR messages and the slice pipeline (outside CI, about 12 minutes).
+   * - ``make layout``
+     - Both levels from a clean checkout to GDS, the slice and its views first, each with a repair stage
+       after routing (about 2 hours 45 minutes on 8 threads), then the ECO of release 1.3 on the routed
+       top (about 45 minutes on its pinned 4 threads).
+   * - ``make signoff``
+     - The layouts with the ECO, then ``signoff run`` at both levels and on the ECO'd top
+       (signoff/pluvialis_flr_eco.toml, after the top's own, so that two sign-offs of the top never share
+       the memory). Then the slice's insertion delay and skew, flat timing of each top with its slices in
+       both modes at every corner with the worst paths through each boundary pin group, the floorplan,
+       SLVT, scan-shift (each chain held to its expected length) and four-state checks of the final
+       netlists and of the ECO'd one, a check that the committed feed points match both tops, and the
+       budget tables of these notes (sections Port budgets and Partition pins and budgets) from the ECO'd
+       top. The summary lists a part that never ran as failed. It takes about 5 hours from a clean
+       checkout (R11: ``make layout`` 2 h 41 min, then ``make -j3 signoff`` 2 h 11 min, beside other runs
+       on the machine), outside CI. ``SIGNOFF_FLAGS=--record`` writes the figures of a layout that changed
+       on purpose to runs/signoff.csv. Without it, sign-off holds each level's figures to that record.
+   * - ``make handoff``
+     - After ``make signoff``, the views of the slice and of the ECO'd top (release 1.3) in build/handoff
+       (see Hand-off views). They are held to each other by scripts/check_views.py, which also reads each
+       SDC back on the hand-off views alone, and a manifest gives their sizes, hashes, commit and
+       read-back slacks.
+   * - ``make eco-source``, ``make eco-synth``, ``make eco-layout``
+     - The ECO's patched copy of the RTL, bench and models in build/eco/src (the patches of eco/ applied to
+       a copy), its synthesis by the top's configuration, and the ECO's layout stage on the routed top
+       (build/eco).
+   * - ``make budgets``
+     - The pin-group and port-budget tables of these notes from the last sign-off and flat timing.
+   * - ``make picture-LEVEL``, ``make picture-eco``
+     - The small layout picture of a final database in runs/, and of the ECO'd top with the ECO's cells in
+       red.
+   * - ``make scan-shift LEVEL=...``, ``make four-state``
+     - Scan shift through every chain of a placed netlist, each chain held to its expected length, and the
+       four-state reset check of the RTL.
+   * - ``make bumps``
+     - The chip's supply bumps over the final top, written as sign-off's feed points
+       (signoff/pluvialis_flr.bumps.toml).
 
 
 Estimates

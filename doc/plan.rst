@@ -76,6 +76,11 @@ Each level's sign-off limits its cells to twice the corrected size: 25,000 for `
 for ``pluvialis_flr``. The outlines that 53% partition utilization gave at freeze are the die-area goals,
 at most 14,600 um2 for the slice and 100,000 um2 for the top.
 
+The slice stays at about half of its first estimate even at the largest accepted queue depth, which is why
+the depth is 12. Most of the top is the per-slice return buffers (4 x 11 entries of 146 bits with their
+read multiplexers), which the response-slot rule needs: 7 slots cover the slot loop and 4 more cover reads
+held for functions in reset (see Credit loops and pools).
+
 Function
 ========
 
@@ -512,8 +517,8 @@ Clocking
 Each slice builds its own tree from its ``clk`` pin. The top tree balances the top's registers against
 the slices' internal insertion delay, so that top and slice registers see the same arrival: the slice's
 timing views carry its mean register arrival as the clock tree path of ``clk``, which the top's tree
-builder counts at each slice's pin. Each slice port keeps its hold against data that changes 20 ps before
-the slice's mean arrival, which covers the skew left between the placements. SRAM clock pins
+builder counts at each slice's pin. After the tree is built, the slices' clock pins and the spine's clock
+gate are clocked four buffer stages later (see Port budgets). SRAM clock pins
 hang on the register tree of their level, not on a separate branch. ``apb_clk`` has its own tree, which
 reaches only the APB side of the handshake.
 
@@ -540,6 +545,185 @@ split by halving its sinks across their longer side, each part beyond the first 
 driver fed from the same net, and the drivers and dummy loads are moved to their sinks. The number of
 stages to every sink stays the same.
 
+
+Port budgets
+============
+
+Each slice pin has a setup and a hold budget, the external delay of the pin counted from the slice
+register nearest the slice's mean clock arrival (the reference register), at every corner. The slice's
+side of a pin is its own sign-off's slack against the budget. The top's side is the rest of the pin's flat
+slack in each placement, so it holds the top's route, the top's tree and its on-chip variation, the
+reconvergence credit of the flat path, and every way in which the slice in place differs from the slice
+alone. Flat timing reports both sides for every pin, placement, mode and corner, and fails where either is
+negative.
+
+Until release 1.3 every pin had half of the period on the top's side and a hold budget of -20 ps. Flat
+timing of release 1.3 (R10) gives the top's side against those budgets, in the worst pin of each group, in
+functional mode unless marked, per placement (u_slice0, u_slice1, u_slice2, u_slice3). Where a register
+ends the top's part of that pin's worst path, the figures in brackets are its clock arrival against the
+reference and the top's path delay (clock pin to slice pin for an input, slice pin to data pin for an
+output). They come from the arrivals, without the reconvergence credit that the flat slack holds, so they
+do not add up to the top's side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Group
+     - Check
+     - Top's side against the release 1.3 budget, ps
+   * - ``req_*``
+     - setup, SS
+     - +249.8, +268.4, +156.5, +157.7 (spine registers +30 to +42)
+   * -
+     - hold, FF
+     - +49.4 (-42.7, 62.5), +60.4 (-40.9, 54.1), +115.4 (-41.8, 100.5), +103.7 (-50.2, 98.4)
+   * -
+     - hold, SS
+     - +77.1, +117.1, +195.7, +202.8
+   * - ``scrub_req_*``
+     - hold, FF / SS
+     - +152.0, +172.7, +155.0, +146.8 / +223.0, +285.2, +242.4, +281.4
+   * - ``rst_n``
+     - hold, FF / SS
+     - +119.8, +127.9, +87.0, +80.9 / +196.6, +220.2, +168.9, +178.6
+   * - ``scan_in*``
+     - setup, SS
+     - -222.3, -245.7, -178.5, -191.4 (from the top's scan ports)
+   * -
+     - hold, FF / SS
+     - +69.8, +87.4, +52.4, +50.5 / +115.5, +153.4, +79.8, +102.2
+   * - ``scan_en``
+     - shift, setup, SS
+     - -1,177.1, -1,599.4, -465.1, -812.6 (from the top's scan port)
+   * -
+     - shift, hold, FF
+     - +522.1, +706.3, +192.2, +338.5
+   * - ``crd_*``
+     - hold, FF
+     - -30.3 (+35.0, 26.8), -35.3 (+33.5, 23.3), -30.0 (+16.3, 13.9), -17.3 (+4.0, 13.5)
+   * -
+     - hold, SS
+     - -34.7 (+39.8, 53.0), -63.4 (+54.3, 45.2), -54.1 (+25.5, 29.3), -56.3 (+27.6, 28.4)
+   * - ``rsp_*``
+     - setup, SS
+     - +140.1, +143.0, +96.9, +142.4
+   * -
+     - hold, FF
+     - -30.2 (+58.1, 52.6), -20.8 (+60.4, 66.6), -27.6 (+59.3, 57.7), -7.2 (-4.2, 4.4)
+   * -
+     - hold, SS
+     - -36.2 (+7.0, 11.2), -65.3 (+29.0, 2.0), -69.1 (+35.1, 1.9), -66.3 (+27.7, 3.1)
+   * - ``scrub_done_*``
+     - hold, FF / SS
+     - +16.5, +23.0, +4.6, +42.1 / +13.9, +10.1, -15.0, +29.2
+   * - ``stat_*``
+     - hold, FF / SS
+     - -0.3, +21.6, +11.1, +32.1 / -10.3, +10.0, -6.0, +15.9
+   * - ``scan_out*``
+     - setup, SS
+     - -195.6, -122.5, -114.9, -99.2 (to the top's scan ports)
+   * -
+     - hold, FF / SS
+     - +96.5, +82.5, +74.9, +60.5 / +153.7, +111.9, +101.4, +59.3
+
+Every other group and check has more than 140 ps on the top's side; shift mode repeats the functional
+mode's hold figures and has nearly 5 ns on every setup check but the scan ports'. Three causes stand out.
+
+- The scan ports. The top's side of a slice's scan pin starts or ends at a scan port of the top. The
+  specification's limits hold every port of the top that no other entry names, the scan ports among
+  them, to at least half of the period outside, and the slice's budget gave the top half of the period
+  as well: both cannot be true of one route. ``scan_in*`` is timed in functional mode at all because the
+  kit's scan flop carries a setup and hold check on SI with no condition beside the ones conditioned on SE,
+  so holding ``scan_en`` at 0 by case analysis leaves it timed. Sign-off times it so at both levels (the
+  slice's SI checks from ``scan_in*``, and the top's paths from its scan ports to ``u_slice*/scan_in*``), so
+  it keeps a share: the slice's scan budgets are half of the period plus the top's route.
+- The registers that capture ``rsp_*`` and ``crd_*``. The return buffers' counters and entries and the
+  credit counters are clocked up to 60 ps after the reference at FF and up to 54 ps at SS in three of the
+  four placements (in u_slice3 they are on time, and the short path is the cause), 2 to 67 ps behind the
+  pin, and the top's side also carries the variation of the 500 ps of tree between them (at SS the early
+  and late arrivals at a slice's clock pin differ by 42 ps). A budget alone cannot split these groups: the
+  slice's own worst hold slack and the top's worst share add up to 11 ps (``rsp_*``, SS) and -2 ps
+  (``crd_*``, FF), on different pins, so the margin has to be made.
+- The request inputs. Against a budget of -20 ps, the top's side of ``req_*`` holds 49 ps or more at FF.
+  The slice repaired hold on its inputs against that budget with 649 buffers (R8 and R9).
+
+The top's tree is changed where it is the cause, since that costs less than a budget would. After the tree
+is built, the slices' clock pins are clocked four stages of BUFx12f later (34 ps at FF and 65 ps at SS at
+placement, the early and late arrivals), which moves the slices' launch of ``rsp_*`` and ``crd_*`` away
+from the capturing registers. The spine's clock gate gets the same four stages (38 and 75 ps), so that the
+request paths keep their timing. That is 20 buffers. Holding the outputs longer instead would take the
+output hold budget of ``rsp_*`` to about -105 ps with the guard below, which the slice's own sign-off would
+meet at SS only with 14 ps more on its worst pins and at FF only with up to 54 ps more on most of its
+147 pins: some hundreds of hold buffers in the one netlist that is placed four times, an estimate from the
+slice's own slacks that no run has tried. Per-corner budgets, which would let FF and SS differ, do not
+serve, since the flow's sessions time both corners with one set of constraints.
+
+The delay costs the slices' outputs setup: ``rsp_*`` keeps about 32 ps on the top's side at SS, and
+``scan_out*`` about 20 ps once its budget below is set. The spine's later clock also moves the top's own
+paths into the spine registers (38 ps less hold at FF, into the registers and the gate's enable) and out
+of them (75 ps less setup at SS, but the spine registers drive only the slices); the top's repair after
+the tree sees both.
+
+The budgets since release 1.4 come from the table and these delays, less a guard of 15 ps on hold and
+20 ps on setup (100 ps for the scan enable's 1.6 ns route in shift mode), at FF and SS alike, rounded to
+5 ps against the slice. The guard covers the top's next layout: its tree, placement and repair change
+from run to run by amounts that were not measured, and the delays above are estimates at placement.
+Input hold budgets stop at +40 ps and output hold budgets at +20 ps, beyond which no slice pin needs a
+hold buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 16 44
+
+   * - Group
+     - Setup (max delay)
+     - Hold (min delay)
+     - Top's side expected: hold FF / SS, setup SS
+   * - ``req_*``
+     - 588 ps
+     - +15 ps
+     - +18.4 / +52.1
+   * - ``scrub_req_*``
+     - 588 ps
+     - +40 ps
+     - +52.8 / +98.0
+   * - ``rst_n``
+     - 588 ps
+     - +10 ps
+     - +16.9 / +73.9
+   * - ``scan_in*``
+     - half period + 205 ps
+     - -25 ps
+     - +21.5 / +19.8, setup +24.3
+   * - ``scan_en`` (shift)
+     - half period + 1,635 ps
+     - +40 ps
+     - +98.2 (FF), setup +100.6
+   * - ``crd_*``
+     - 588 ps
+     - -40 ps
+     - +18.7 / +21.6
+   * - ``rsp_*``
+     - 588 ps
+     - -40 ps
+     - +23.8 / +15.9, setup +31.9
+   * - ``scrub_done_*``
+     - 588 ps
+     - 0 ps
+     - +18.6 / +30.0
+   * - ``stat_*``
+     - 588 ps
+     - -5 ps
+     - +18.7 / +39.7
+   * - ``scan_out*``
+     - half period + 285 ps
+     - +20 ps
+     - +54.5 / +84.3, setup +24.4
+
+In shift mode the functional pins keep their hold budgets and have half of the test period for setup. The
+slice's sign-off configuration holds each group to its budget. The budgets hold in all four placements,
+mirrored or not, because each comes from the worst placement of the one netlist.
 
 Scan
 ====
@@ -866,6 +1050,16 @@ loads ``update_func`` of the DMA tracker, which is registered in the same stage 
 its read data joins the response multiplexer of the APB registers. The clear term of its load enable
 comes from the held APB address and data, like that of ``ERROR``, so the register is one more end point
 of the existing qualified crossing of the held data.
+
+The testbench change is eco/underflow_func_tb.patch, which ``make eco-source`` applies with the RTL patch.
+The ECO's checks simulate the copy, synthesize it and prove it equivalent. ``make eco-layout`` runs
+eco/underflow_func.tcl on the routed top (build/pluvialis_flr/final.odb). The script writes the register,
+its load enable and the read-data terms as cells and places them beside the status registers with every
+other cell locked. It clocks them from the leaf that clocks ``u_status``, stitches them into scan chain 0,
+takes the core reset from the existing reset tree, and routes the changed nets while every other net keeps
+its wires. The slice is not touched. The result (build/eco/final.odb, .v and .gds) is signed off by
+signoff/pluvialis_flr_eco.toml, which includes the top's locked limits. ``make signoff`` runs all of it
+after both levels, and ``make handoff`` delivers the ECO'd top.
 
 The ECO has its own sign-off configuration with the same locked limits. It places new cells only, so
 the ports, the placement of every cell of release 1.2, the pins, their order, the outline and the power layers

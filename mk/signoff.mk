@@ -73,6 +73,10 @@ clock-report: signoff-ctx_slice
 	  echo "clock_ctx_slice_$$corner: $$verdict ($$(tail -1 $(SIGNOFF_OUT)/clock_ctx_slice_$$corner.log))" | tee -a $(SIGNOFF_SUMMARY); \
 	done
 
+# Release 1.4's goal: at most half of the 649 hold buffers that R8 and R9 put
+# on the slice's port inputs
+HOLD_INPUT_LIMIT := 324
+
 own-checks: build/ctx_slice/final.odb build/ctx_slice/2_5_pdn.odb build/pluvialis_flr/final.odb
 	$(call record,floorplan_ctx_slice,env CHECK_LEVEL=ctx_slice CHECK_DB=build/ctx_slice/final.odb CHECK_PLACE_DB=build/ctx_slice/2_5_pdn.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 	$(call record,floorplan_pluvialis_flr,env CHECK_LEVEL=pluvialis_flr CHECK_DB=build/pluvialis_flr/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
@@ -80,6 +84,8 @@ own-checks: build/ctx_slice/final.odb build/ctx_slice/2_5_pdn.odb build/pluviali
 	$(call record,scan_shift_ctx_slice,tests/scan_shift.sh ctx_slice build/ctx_slice/final.v)
 	$(call record,scan_shift_pluvialis_flr,tests/scan_shift.sh pluvialis_flr build/pluvialis_flr/final.v build/ctx_slice/final.v)
 	$(call record,four_state,tests/four_state.sh)
+	$(call record,hold_buffers_ctx_slice,env HOLD_DB=build/ctx_slice/final.odb HOLD_REPORT=$(SIGNOFF_OUT)/hold_buffers_ctx_slice.rpt \
+	  HOLD_INPUT_LIMIT=$(HOLD_INPUT_LIMIT) openroad -no_init -no_splash -exit scripts/hold_buffers.tcl)
 	$(call record,bumps_current,BUMP_DB=build/pluvialis_flr/final.odb BUMP_OUT=$(SIGNOFF_OUT)/bumps.toml \
 	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl \
 	  && cmp $(SIGNOFF_OUT)/bumps.toml signoff/pluvialis_flr.bumps.toml && echo "the feed points match the final layout")
@@ -109,7 +115,7 @@ signoff:
 SIGNOFF_PARTS := signoff_ctx_slice $(foreach corner,$(FLAT_CORNERS),clock_ctx_slice_$(corner)) \
   signoff_pluvialis_flr signoff_pluvialis_flr_eco \
   $(foreach prefix,flat flat_eco,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(prefix)_$(mode)_$(corner)))) \
-  floorplan_ctx_slice floorplan_pluvialis_flr slvt_share scan_shift_ctx_slice scan_shift_pluvialis_flr four_state bumps_current \
+  floorplan_ctx_slice floorplan_pluvialis_flr slvt_share scan_shift_ctx_slice scan_shift_pluvialis_flr four_state hold_buffers_ctx_slice bumps_current \
   floorplan_pluvialis_flr_eco slvt_share_eco scan_shift_pluvialis_flr_eco four_state_eco bumps_current_eco budgets
 
 signoff-summary:

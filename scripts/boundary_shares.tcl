@@ -176,7 +176,7 @@ proc ::shares::top_register {edge direction side ref} {
     return {- -}
   }
   set clock_arrival [value [lindex $clock 0] arrival_${kind}_rise]
-  set from [lindex [worst $data_from $side] 0]
+  set from [expr {$direction eq "input" ? $clock_arrival : [lindex [worst $data_from $side] 0]}]
   set to [lindex [worst $data_to $side] 0]
   if {$clock_arrival eq "" || $from eq "" || $to eq ""} {
     return {- -}

@@ -127,6 +127,67 @@ def constraints(sdc):
     return delays, clocks, uncertainty
 
 
+def picoseconds(text, path, line):
+    try:
+        return 1000.0 * float(text)
+    except ValueError:
+        raise Unreadable(f"unparsed number {text!r} in {path}: {line}") from None
+
+
+def slice_budgets(facts, side):
+    """Port delays of one side as the slice's sign-off read them, with its clocks and uncertainty."""
+    delays = {}
+    clocks = {}
+    uncertainty = {}
+    for line in read_lines(facts):
+        fields = line.split("\t")
+        if fields[0] != "sdc":
+            continue
+        command = fields[1] if len(fields) > 1 else ""
+        if command in ("set_input_delay", "set_output_delay"):
+            options = fields[3:-1]
+            flags = {option for option in options if option in ("-min", "-max", "-add_delay", "-clock_fall")}
+            valued = [option for option in options if option not in flags]
+            named = dict(zip(valued[::2], valued[1::2]))
+            if (len(fields) < 5 or not fields[-1].startswith("ports:") or len(flags & {"-min", "-max"}) != 1
+                    or len(valued) % 2 or set(named) - {"-clock", "-reference_pin"}
+                    or not named.get("-clock", "").startswith("clocks:")):
+                raise Unreadable(f"unparsed line in {facts}: {line}")
+            port = fields[-1][len("ports:"):]
+            direction = "input" if command == "set_input_delay" else "output"
+            clock = named["-clock"][len("clocks:"):]
+            delays.setdefault(port, {"direction": direction, "clock": clock})
+            if delays[port]["clock"] != clock or delays[port]["direction"] != direction:
+                raise Unreadable(f"{port} has more than one clock or direction in {facts}")
+            if "-" + side in flags:
+                if side in delays[port]:
+                    raise Unreadable(f"{port} has more than one -{side} delay in {facts}")
+                delays[port][side] = picoseconds(fields[2], facts, line)
+        elif command == "create_clock":
+            if len(fields) < 6 or fields[2] != "-name" or fields[4] != "-period":
+                raise Unreadable(f"unparsed line in {facts}: {line}")
+            clocks[fields[3]] = picoseconds(fields[5], facts, line)
+        elif command == "set_clock_uncertainty":
+            if len(fields) != 5 or fields[2] not in ("-setup", "-hold"):
+                raise Unreadable(f"unparsed line in {facts}: {line}")
+            uncertainty[(fields[4], fields[2][1:])] = picoseconds(fields[3], facts, line)
+    if not delays:
+        raise Unreadable(f"no port delays in {facts}")
+    for port, delay in delays.items():
+        if side not in delay:
+            raise Unreadable(f"{port} lacks a -{side} delay in {facts}")
+        if delay["clock"] not in clocks:
+            raise Unreadable(f"{port} is delayed against the clock {delay['clock']}, which {facts} does not create")
+    return delays, clocks, uncertainty
+
+
+def reference_of(facts):
+    found = [line.split("\t") for line in read_lines(facts) if line.startswith("reference\t")]
+    if len(found) != 1 or len(found[0]) != 4:
+        raise Unreadable(f"no single reference register in {facts}")
+    return found[0][2]
+
+
 def port_slacks(facts):
     """Worst slack per port and side, of the endpoints whose worst path starts or ends at the port."""
     found = {}
@@ -176,6 +237,79 @@ def boundary(report):
     return found
 
 
+def shares(report, mode, corner, reference):
+    """Rows of a shares report by placement, group and check, checked against its pin list."""
+    lines = read_lines(report)
+    title = re.fullmatch(rf"{mode} {corner}: shares of each slice pin group against the slice's budgets"
+                         r" \(its own sign-off's port delays, reference register (\S+), period .*\)", lines[0] if lines else "")
+    if not title:
+        raise Unreadable(f"unparsed line in {report}: {lines[0] if lines else '(empty file)'}")
+    if title.group(1) != reference:
+        raise Unreadable(f"{report} splits against the reference register {title.group(1)},"
+                         f" the slice's sign-off against {reference}")
+    header = re.compile(r"placement\s+group\s+check\s+pins\s+clock/inside\s+flat\s+slice\s+top\s+worst top-side pin"
+                        r"\s+top reg\s+top path\s+verdict")
+    number = r"-?\d+\.\d"
+    timed = re.compile(rf"(u_slice\d)\s+(\S+)\s+(setup|hold)\s+\d+/\d+\s+{number}/{number}\s+({number})\s+({number})"
+                       rf"\s+({number})\s+(\S+)\s+(?:[-+]\d+\.\d|-|port)\s+(?:{number}|-)"
+                       r"\s+(within|TOP SIDE OVERRUNS|SLICE SIDE OVERRUNS|BOTH SIDES OVERRUN)")
+    untimed = re.compile(r"(u_slice\d)\s+(\S+)\s+(setup|hold)\s+\d+(?:\s+-){7}\s+(held constant|no pins)")
+    closing = re.compile(rf"{mode} {corner}: (\d+) pin groups where a side overruns its share")
+    if len(lines) < 4 or not header.fullmatch(lines[2].strip()) or not closing.fullmatch(lines[-1]):
+        raise Unreadable(f"no table or no closing line in {report}")
+    found = {}
+    for line in lines[3:-1]:
+        match = timed.fullmatch(line.strip())
+        if match:
+            placement, group, check, flat, own, top, pin, verdict = match.groups()
+            row = {"flat": float(flat), "slice": float(own), "top": float(top), "pin": pin, "verdict": verdict}
+        else:
+            match = untimed.fullmatch(line.strip())
+            if not match:
+                raise Unreadable(f"unparsed line in {report}: {line}")
+            placement, group, check, verdict = match.groups()
+            row = {"verdict": verdict}
+        key = (placement, group, check)
+        if key in found:
+            raise Unreadable(f"two rows for {placement} {group} {check} in {report}")
+        if group not in GROUPS and verdict != "no pins":
+            raise Unreadable(f"{report} times the pin group {group}, which the table does not list")
+        found[key] = row
+    missing = [key for key in ((placement, group, check) for placement in PLACEMENTS for group in GROUPS
+                               for check in ("setup", "hold")) if key not in found]
+    if missing:
+        raise Unreadable(f"{report} has no row for {', '.join(' '.join(key) for key in missing[:4])}")
+    overruns = sum(1 for row in found.values() if "OVERRUN" in row["verdict"])
+    if overruns != int(closing.fullmatch(lines[-1]).group(1)):
+        raise Unreadable(f"{report} counts {closing.fullmatch(lines[-1]).group(1)} overruns in its closing line"
+                         f" and has {overruns} rows that overrun")
+    pins = Path(f"{report}.pins")
+    worst = {}
+    pin_lines = read_lines(pins)
+    if not pin_lines or pin_lines[0] != "placement\tport\tcheck\tflat\tslice\ttop":
+        raise Unreadable(f"unparsed line in {pins}: {pin_lines[0] if pin_lines else '(empty file)'}")
+    row = re.compile(rf"(u_slice\d)\t(\S+)\t(setup|hold)\t({number})\t({number})\t({number})")
+    for line in pin_lines[1:]:
+        match = row.fullmatch(line)
+        if not match:
+            raise Unreadable(f"unparsed line in {pins}: {line}")
+        placement, port, check = match.groups()[:3]
+        group = group_of(port)
+        if group is None:
+            raise Unreadable(f"{pins} lists the pin {port}, of no pin group that the table lists")
+        key = (placement, group, check)
+        figures = [float(value) for value in match.groups()[3:]]
+        worst[key] = [min(pair) for pair in zip(figures, worst.get(key, figures))]
+    # the report rounds each figure to 0.1 ps, as the pin list does
+    for key, row in found.items():
+        listed = worst.get(key)
+        if ("top" in row) != (listed is not None):
+            raise Unreadable(f"{report} and {pins} disagree on whether {' '.join(key)} is timed")
+        if listed and any(abs(row[name] - value) > 0.05 for name, value in zip(("flat", "slice", "top"), listed)):
+            raise Unreadable(f"{report} gives {' '.join(key)} other worst figures than {pins}")
+    return found
+
+
 def ps(value):
     return "none" if value is None else f"{value:+.1f}"
 
@@ -203,42 +337,65 @@ def slice_document(args, script):
     rows = [[name, placed[name]] + [facing(edge, placed[name]) for edge in ("west", "east")] for name in PLACEMENTS]
     lines += table(["Placement", "Orientation", "Slice west edge faces", "Slice east edge faces"], rows)
     for mode in MODES:
-        delays, clocks, uncertainty = constraints(args.slice_signoff / "timing" / mode / SETUP_CORNER / "effective.sdc")
-        own_setup, own_worst_setup = port_slacks(args.slice_signoff / "timing" / mode / SETUP_CORNER / "sta.tsv")
-        own_hold, own_worst_hold = port_slacks(args.slice_signoff / "timing" / mode / HOLD_CORNER / "sta.tsv")
+        setup_facts = args.slice_signoff / "timing" / mode / SETUP_CORNER / "sta.tsv"
+        hold_facts = args.slice_signoff / "timing" / mode / HOLD_CORNER / "sta.tsv"
+        delays, clocks, uncertainty = slice_budgets(setup_facts, "max")
+        hold_delays, _, _ = slice_budgets(hold_facts, "min")
+        if set(delays) != set(hold_delays):
+            raise Unreadable(f"{setup_facts} and {hold_facts} delay different ports:"
+                             f" {sorted(set(delays) ^ set(hold_delays))[:4]}")
+        own_setup, own_worst_setup = port_slacks(setup_facts)
+        own_hold, own_worst_hold = port_slacks(hold_facts)
         flat_setup = boundary(args.flat / f"flat_{mode}_{SETUP_CORNER}_boundary.rpt")
         flat_hold = boundary(args.flat / f"flat_{mode}_{HOLD_CORNER}_boundary.rpt")
+        top_setup = shares(args.flat / f"flat_{mode}_{SETUP_CORNER}_shares.rpt", mode, SETUP_CORNER, reference_of(setup_facts))
+        top_hold = shares(args.flat / f"flat_{mode}_{HOLD_CORNER}_shares.rpt", mode, HOLD_CORNER, reference_of(hold_facts))
         rows = []
         for group in GROUPS:
             if group not in pins:
                 raise Unreadable(f"the slice has no pins {group}")
             ports = [port for port in delays if group_of(port) == group]
             if not ports:
-                raise Unreadable(f"no delay on the pins {group} in the {mode} constraints")
-            budgets = {(delays[port]["clock"], delays[port]["max"], delays[port]["min"]) for port in ports}
-            if len(budgets) != 1:
-                raise Unreadable(f"the pins {group} have more than one budget in {mode}: {sorted(budgets)}")
-            clock, top_side, low = budgets.pop()
-            slice_side = clocks[clock] - top_side - uncertainty.get(clock, 0.0)
+                raise Unreadable(f"no delay on the pins {group} in {setup_facts}")
+            if len({delays[port]["clock"] for port in ports}) != 1:
+                raise Unreadable(f"the pins {group} are delayed against more than one clock in {setup_facts}")
+            clock = delays[ports[0]]["clock"]
+            if (clock, "setup") not in uncertainty:
+                raise Unreadable(f"no setup uncertainty of {clock} in {setup_facts}")
+            highs = sorted({delays[port]["max"] for port in ports})
+            lows = sorted({hold_delays[port]["min"] for port in ports})
+            slice_sides = sorted({clocks[clock] - high - uncertainty[(clock, "setup")] for high in highs})
             setups = [own_setup[(port, "max")] for port in ports if (port, "max") in own_setup]
             holds = [own_hold[(port, "min")] for port in ports if (port, "min") in own_hold]
             own = f"{ps(min(setups) if setups else None)} / {ps(min(holds) if holds else None)}"
             cells = [literal(group), ", ".join(sorted(pins[group]["layers"])), ", ".join(sorted(pins[group]["edges"])),
-                     f"{top_side:.0f} / {low:.0f}", f"{slice_side:.0f}", own]
+                     f"{', '.join(f'{high:.0f}' for high in highs)} / {', '.join(f'{low:.0f}' for low in lows)}",
+                     ", ".join(f"{side:.0f}" for side in slice_sides), own]
             for placement in PLACEMENTS:
                 figures = [flat_setup[(placement, group, "setup")], flat_hold[(placement, group, "hold")]]
                 cells.append(" / ".join("held" if verdict.endswith("held constant") else ps(flat)
                                         for flat, verdict in figures))
+            worst = []
+            for check, found in (("setup", top_setup), ("hold", top_hold)):
+                rows_of_group = [found[(placement, group, check)] for placement in PLACEMENTS]
+                if any(row["verdict"] == "no pins" for row in rows_of_group):
+                    raise Unreadable(f"the shares report of {mode} gives the pins {group} no {check} budget")
+                timed = [row["top"] for row in rows_of_group if "top" in row]
+                worst.append(ps(min(timed)) if timed else "held")
+            cells.append(" / ".join(worst))
             rows.append(cells)
         lines += ["", f"Pin groups in {mode} mode. Slack is given as setup at {SETUP_CORNER} / hold at {HOLD_CORNER},"
                   f" in ps. The slice's own worst slack in this mode is {own_worst_setup['max']:+.1f} / {own_worst_hold['min']:+.1f} ps."
+                  f" The port delays are the budgets as the slice's sign-off reads them, -max at {SETUP_CORNER} and -min at"
+                  f" {HOLD_CORNER}. The top side is the slack of the top's part of the path against the complement of the"
+                  " budget, the worst of the four placements; the flat slack is the sum of the slice side's and the top side's."
                   " A pin group with no timed path shows none, or held where the top holds it constant.", ""]
-        lines += table(["Pin group", "Layer", "Edge", "Top side max / min (ps)", "Slice side (ps)", "Slice sign-off"]
-                       + [f"Flat, {name}" for name in PLACEMENTS], rows)
+        lines += table(["Pin group", "Layer", "Edge", "Port delay max / min (ps)", "Slice side (ps)", "Slice sign-off"]
+                       + [f"Flat, {name}" for name in PLACEMENTS] + ["Top side, worst placement"], rows)
     hidden = []
     untimed = []
     for mode in MODES:
-        for corner in ("SS", "TT", "FF"):
+        for corner in args.corners:
             for (placement, group, check), (flat, verdict) in boundary(args.flat / f"flat_{mode}_{corner}_boundary.rpt").items():
                 item = f"{mode} {corner}, {placement} {literal(group)} {check}"
                 if verdict == "FAILS FLAT, PASSES BUDGET":
@@ -250,7 +407,8 @@ def slice_document(args, script):
         lines += ["Boundary paths that fail flat timing while passing the slice's budget:", ""]
         lines += [f"* {item}" for item in hidden]
     else:
-        lines += ["No boundary path fails flat timing while passing the slice's budget, in either mode at SS, TT or FF."]
+        corners = " or ".join(filter(None, (", ".join(args.corners[:-1]), args.corners[-1])))
+        lines += [f"No boundary path fails flat timing while passing the slice's budget, in either mode at {corners}."]
     if untimed:
         lines += ["", "Pin groups that the slice's sign-off times and flat timing finds no path through:", ""]
         lines += [f"* {item}" for item in untimed]
@@ -295,6 +453,7 @@ def main():
     parser.add_argument("--flat", type=Path, required=True)
     parser.add_argument("--slice-table", type=Path, required=True)
     parser.add_argument("--port-table", type=Path, required=True)
+    parser.add_argument("--corners", nargs="+", choices=("SS", "TT", "FF"), default=["SS", "TT", "FF"])
     args = parser.parse_args()
     script = "scripts/budget_table.py"
     try:

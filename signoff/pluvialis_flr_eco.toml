@@ -22,6 +22,11 @@ max = 260
 figure = "nets_rerouted"
 max = 330
 
+# release 1.4's later slice and spine clocks cost no power against release 1.3's ECO'd top (R10)
+[[goal]]
+figure = "power_mw"
+max = 181.9
+
 [[macro]]
 name = "fakeram7_2048x39"
 

@@ -153,3 +153,37 @@ foreach target $targets {
     puts "[$buffer getName] moved to [$parent getName]"
   }
 }
+
+# Tree targets at the slice boundary. Balanced to the slices' mean, the tree
+# clocked the registers that capture the slices' responses and credits up to
+# 74 ps after a slice's reference register (R10, SS), and their hold across
+# the boundary depended on the slice holding its outputs. The slices' clock
+# pins are clocked a few buffer stages later instead, and so is the spine's
+# clock gate, whose registers launch the requests into the slices, so that
+# the request inputs keep their timing.
+proc delay_clock_pin {iterm stages name} {
+  global block db boundary_delay_buffer
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block [$db findMaster $boundary_delay_buffer] clkbuf_${name}_$stage]
+    set output [odb::dbNet_create $block clknet_${name}_$stage]
+    $output setSigType CLOCK
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  $iterm connect $net
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] clocked $stages stages later"
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ctx_slice"} {
+    delay_clock_pin [$inst findITerm clk] $boundary_delay_stages [$inst getName]_delay
+  }
+}
+delay_clock_pin [[$block findInst $spine_clock_gate] findITerm CLK] $boundary_delay_stages spine_delay
+global_connect

@@ -8,6 +8,12 @@ set clock_leaf_span 40.0
 set clock_branch_reach 80.0
 set clock_tree_options {}
 
+# stages by which the slices' clock pins and the spine's clock gate are
+# clocked after the tree's balance point, about 10 ps each at FF
+set boundary_delay_buffer BUFx12f_ASAP7_75t_L
+set boundary_delay_stages 4
+set spine_clock_gate u_router.u_spine_gate.u_icg
+
 # timing repair margins, in ps
 set setup_margin 15
 set hold_margin 12

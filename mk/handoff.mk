@@ -78,12 +78,14 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
 
-# The views are held to each other and every SDC is read back on them alone.
-# The worst slacks read back at the slow and fast corners go into the
-# manifest for integration. A single file is read back with
+# The views are held to each other and every SDC is read back on them alone,
+# each mode and corner within 2 ps of the worst setup and hold slack that
+# sign-off found. The worst slacks read back at the slow and fast corners go
+# into the manifest for integration. A single file is read back with
 # scripts/check_views.py --sdc FILE build/handoff build LEVEL CORNER OTHER_LEVELS
 handoff: $(HANDOFF_FILES) scripts/check_views.py scripts/check_sdc.tcl
-	set -o pipefail; $(PYTHON_EXE) scripts/check_views.py $(HANDOFF) build $(HANDOFF_LEVELS) | tee build/handoff_check.log
+	set -o pipefail; $(PYTHON_EXE) scripts/check_views.py $(HANDOFF) build $(HANDOFF_LEVELS) \
+	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(level) $(HANDOFF_SIGNOFF_$(level))) | tee build/handoff_check.log
 	@{ echo "commit $$(git rev-parse HEAD) $$(test -z "$$(git status --porcelain)" && echo clean || echo modified)"; \
 	  cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | while read -r file; do \
 	    echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) $${file#./}"; done; \

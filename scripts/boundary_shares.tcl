@@ -229,6 +229,7 @@ proc ::shares::run {slices mode corner slice_dir report_path} {
         set counted 0
         set from_signoff 0
         set held 0
+        set unread 0
         foreach port $ports {
           set direction [dict get $budgets $port direction]
           if {![dict exists $budgets $port $side]} {
@@ -242,7 +243,11 @@ proc ::shares::run {slices mode corner slice_dir report_path} {
             continue
           }
           set edges [edge_pins $slice $pin $direction]
-          if {![llength $edges]} {
+          if {![llength $edges] && $direction eq "input" && ![dict exists $own_slack $port]} {
+            # an input that nothing inside the slice reads, and that its own sign-off times nowhere
+            incr unread
+            continue
+          } elseif {![llength $edges]} {
             ::failure "$slice/$port has no leaf $direction pin inside the slice"
             continue
           }
@@ -292,8 +297,11 @@ proc ::shares::run {slices mode corner slice_dir report_path} {
           }
         }
         if {!$counted} {
-          set verdict [expr {$held ? "held constant" : "no pins"}]
-          puts $report [format "%-9s %-13s %-6s %4d %13s %8s %8s %8s  %-24s %8s %8s  %s" $slice $group $check $held - - - - - - - $verdict]
+          set verdict [expr {$held ? "held constant" : $unread ? "unread in the slice" : "no pins"}]
+          if {!$held && !$unread} {
+            ::failure "$slice $group $check: no pin of the group is timed, held or unread"
+          }
+          puts $report [format "%-9s %-13s %-6s %4d %13s %8s %8s %8s  %-24s %8s %8s  %s" $slice $group $check [expr {$held + $unread}] - - - - - - - $verdict]
           continue
         }
         set verdict within

@@ -253,7 +253,7 @@ def shares(report, mode, corner, reference):
     timed = re.compile(rf"(u_slice\d)\s+(\S+)\s+(setup|hold)\s+\d+/\d+\s+{number}/{number}\s+({number})\s+({number})"
                        rf"\s+({number})\s+(\S+)\s+(?:[-+]\d+\.\d|-|port)\s+(?:{number}|-)"
                        r"\s+(within|TOP SIDE OVERRUNS|SLICE SIDE OVERRUNS|BOTH SIDES OVERRUN)")
-    untimed = re.compile(r"(u_slice\d)\s+(\S+)\s+(setup|hold)\s+\d+(?:\s+-){7}\s+(held constant|no pins)")
+    untimed = re.compile(r"(u_slice\d)\s+(\S+)\s+(setup|hold)\s+\d+(?:\s+-){7}\s+(held constant|unread in the slice|no pins)")
     closing = re.compile(rf"{mode} {corner}: (\d+) pin groups where a side overruns its share")
     if len(lines) < 4 or not header.fullmatch(lines[2].strip()) or not closing.fullmatch(lines[-1]):
         raise Unreadable(f"no table or no closing line in {report}")
@@ -272,7 +272,7 @@ def shares(report, mode, corner, reference):
         key = (placement, group, check)
         if key in found:
             raise Unreadable(f"two rows for {placement} {group} {check} in {report}")
-        if group not in GROUPS and verdict != "no pins":
+        if group not in GROUPS and verdict not in ("no pins", "unread in the slice"):
             raise Unreadable(f"{report} times the pin group {group}, which the table does not list")
         found[key] = row
     missing = [key for key in ((placement, group, check) for placement in PLACEMENTS for group in GROUPS

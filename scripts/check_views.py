@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+import argparse
+import json
 import os
 import re
 import subprocess
@@ -9,7 +11,9 @@ from pathlib import Path
 import klayout.db
 
 CORNERS = ("slow", "typical", "fast")
+SIGNOFF_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODES = ("func", "shift")
+TOLERANCE_PS = 2.0
 misses = []
 
 
@@ -287,7 +291,49 @@ def read_back(sdc, views, build, level, parts, corner):
     return found, figures
 
 
-def read_back_all(views, build, levels):
+def signoff_figures(folder):
+    path = folder / "report.json"
+    if not path.is_file():
+        miss(f"{path}: missing")
+        return {}
+    try:
+        figures = json.loads(path.read_text())["figures"]
+    except (ValueError, KeyError, TypeError) as error:
+        miss(f"{path}: unparsed ({error!r})")
+        return {}
+    if not isinstance(figures, dict):
+        miss(f"{path}: unparsed figures")
+        return {}
+    return figures
+
+
+# The hand-off views stand in for the ones that sign-off timed the level
+# with, so each read-back is held to sign-off's own worst slack of the same
+# mode and corner. A difference beyond the tolerance means that one of the
+# two models is wrong, whichever side is the kinder.
+def compare_signoff(level, mode, corner, figures, own, folder):
+    words = []
+    for side in ("setup", "hold"):
+        key = f"{side}_slack_{mode}_{SIGNOFF_CORNERS[corner]}_ns"
+        value = own.get(key)
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
+            miss(f"{level} {mode} {corner}: no sign-off figure {key} in {folder / 'report.json'}")
+            continue
+        signed = 1000.0 * value
+        words.append(f"sign-off {side} {signed:.2f} ps")
+        if side not in figures:
+            continue
+        difference = round(figures[side] - signed, 2)
+        if difference > TOLERANCE_PS:
+            miss(f"{level} {mode} {corner}: read-back {side} slack {figures[side]:.2f} ps is kinder than "
+                 f"sign-off's {signed:.2f} ps by {difference:.2f} ps (tolerance {TOLERANCE_PS:.0f} ps)")
+        elif difference < -TOLERANCE_PS:
+            miss(f"{level} {mode} {corner}: read-back {side} slack {figures[side]:.2f} ps is below "
+                 f"sign-off's {signed:.2f} ps by {-difference:.2f} ps (tolerance {TOLERANCE_PS:.0f} ps)")
+    return words
+
+
+def read_back_all(views, build, levels, signoff):
     jobs = {}
     with ThreadPoolExecutor(max_workers=2) as pool:
         for level in levels:
@@ -296,13 +342,21 @@ def read_back_all(views, build, levels):
                 for corner in CORNERS:
                     sdc = views / level / f"{level}.{mode}.{corner}.sdc"
                     jobs[(level, mode, corner)] = pool.submit(read_back, sdc, views, build, level, parts, corner)
+    owns = {}
+    for level in levels:
+        if level in signoff:
+            owns[level] = signoff_figures(signoff[level])
+        else:
+            miss(f"{level}: no sign-off folder to hold its read-back to")
     for (level, mode, corner), job in jobs.items():
         found, figures = job.result()
         for text in found:
             miss(text)
-        if "setup" in figures and "hold" in figures:
-            print(f"timing {level} {mode} {corner}: worst setup slack {figures['setup']:.2f} ps, "
-                  f"worst hold slack {figures['hold']:.2f} ps")
+        words = []
+        if level in owns:
+            words = compare_signoff(level, mode, corner, figures, owns[level], signoff[level])
+        read = [f"worst {side} slack {figures[side]:.2f} ps" for side in ("setup", "hold") if side in figures]
+        print(f"timing {level} {mode} {corner}: " + ", ".join(read + words))
 
 
 def main():
@@ -315,8 +369,18 @@ def main():
         print(f"{sdc}: {figures}")
         sys.exit(1 if misses else 0)
 
-    views, build, levels = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3:]
-    read_back_all(views, build, levels)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("views", type=Path)
+    parser.add_argument("build", type=Path)
+    parser.add_argument("levels", nargs="+")
+    parser.add_argument("--signoff", nargs=2, action="append", default=[], metavar=("LEVEL", "FOLDER"),
+                        help="the sign-off output folder of a level")
+    arguments = parser.parse_args()
+    views, build, levels = arguments.views, arguments.build, arguments.levels
+    signoff = {level: Path(folder) for level, folder in arguments.signoff}
+    for level in sorted(set(signoff) - set(levels)):
+        miss(f"--signoff {level}: not a level of the views")
+    read_back_all(views, build, levels, signoff)
     for level in levels:
         folder = views / level
         parts = [other for other in levels if other != level]

@@ -10,10 +10,14 @@ if {[info exists ::env(HANDOFF_SLICE_LIB)]} {
   }]
 }
 
-# The views are written without the port drivers, which write_timing_model
-# would count into every arc, so the SDC's set_driving_cell is skipped here.
+# The views are written without the port drivers and loads, so the SDC's
+# set_driving_cell and set_load are skipped here. write_timing_model counts
+# a driver into every arc, and a load that reaches the reduced nets stays in
+# every clock to output arc, where the top adds its own load again.
 rename set_driving_cell skipped_set_driving_cell
 proc set_driving_cell {args} {}
+rename set_load skipped_set_load
+proc set_load {args} {}
 set ::clock_tree_built 1
 open_stage final.odb
 set_propagated_clock [all_clocks]

@@ -1,10 +1,16 @@
 source [file join [file dirname [info script]] open.tcl]
 set corner $::env(FLOW_CORNERS)
 
-# The view is written without the port drivers, which write_timing_model
-# would count into every arc, so the SDC's set_driving_cell is skipped here.
+# The view is written without the port drivers and loads, so the SDC's
+# set_driving_cell and set_load are skipped here. write_timing_model counts
+# a driver into every arc. A load read after the parasitics stays in the
+# reduced nets once the port budgets have asked for arrivals: each clock to
+# output arc of the R10 views carried the 5 fF of its port, 10 to 16 ps at
+# SS, besides the load that the top gives it.
 rename set_driving_cell skipped_set_driving_cell
 proc set_driving_cell {args} {}
+rename set_load skipped_set_load
+proc set_load {args} {}
 set stage $::env(FLOW_VIEW_STAGE)
 if {$stage eq "final"} {
   set ::clock_tree_built 1

@@ -3,18 +3,18 @@ ctx_slice,bench_idle_read_latency,8
 ctx_slice,bench_live_per_kcycle,1000
 ctx_slice,bench_single_slice_per_kcycle,1000
 ctx_slice,bench_worst_scrub_pass_cycles,1024
-ctx_slice,cell_area_um2,2796.55
+ctx_slice,cell_area_um2,2774.75
 ctx_slice,core_area_um2,13644.8
 ctx_slice,die_area_um2,14155.4
 ctx_slice,excepted_endpoints,0
 ctx_slice,exceptions,1
-ctx_slice,hold_slack_ns,0.011968
+ctx_slice,hold_slack_ns,0.001274
 ctx_slice,period_ns,1.176
-ctx_slice,power_mw,35.6264
-ctx_slice,setup_slack_ns,0.07657
+ctx_slice,power_mw,35.5034
+ctx_slice,setup_slack_ns,0.034103
 ctx_slice,synth_cells,12374
 ctx_slice,timed_endpoints,23131
-ctx_slice,wire_length_um,170991
+ctx_slice,wire_length_um,169076
 pluvialis_flr,bench_idle_read_latency,8
 pluvialis_flr,bench_live_per_kcycle,1000
 pluvialis_flr,bench_single_slice_per_kcycle,1000

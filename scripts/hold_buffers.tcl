@@ -70,7 +70,8 @@ proc loads_of {inst} {
       if {[is_buffer $load]} {
         lappend pending $load
       } else {
-        lappend loads [list pin [$load getName]/[[$iterm getMTerm] getName] [[$load getMaster] isBlock]]
+        lappend loads [list pin [$load getName]/[[$iterm getMTerm] getName] [[$load getMaster] isBlock] \
+          [[$load getMaster] getName]]
       }
     }
   }
@@ -83,7 +84,8 @@ proc port_group {name} {
       return $group
     }
   }
-  return other
+  regexp {^[a-z]+_?} $name prefix
+  return $prefix
 }
 
 set counts [dict create]
@@ -95,10 +97,15 @@ foreach inst [$block getInsts] {
   set loads [loads_of $inst]
   set pins [lmap load $loads {expr {[lindex $load 0] eq "pin" ? [lindex $load 1] : [continue]}}]
   set macros [llength [lmap load $loads {expr {[lindex $load 0] eq "pin" && [lindex $load 2] ? 1 : [continue]}}]]
+  set partitions [llength [lmap load $loads {expr {[lindex $load 3] eq "ctx_slice" ? 1 : [continue]}}]]
   set outputs [llength [lmap load $loads {expr {[lindex $load 0] eq "port" ? 1 : [continue]}}]]
   set scan [llength [lmap pin $pins {expr {[string match */SI $pin] ? 1 : [continue]}}]]
   if {$kind eq "port"} {
     set group "port input [port_group $source]"
+  } elseif {$kind eq "inst" && [[$source getMaster] getName] eq "ctx_slice"} {
+    set group "slice outputs"
+  } elseif {$partitions} {
+    set group "slice inputs"
   } elseif {$macros} {
     set group "memory pins"
   } elseif {$outputs} {
@@ -118,7 +125,7 @@ puts $report "hold buffers in $::env(HOLD_DB): $total"
 set inputs 0
 foreach group [lsort [dict keys $counts]] {
   puts $report [format "%-40s %6d" $group [dict get $counts $group]]
-  if {[string match "port input *" $group] && ![string match "*scan*" $group] && $group ne "port input test_mode"} {
+  if {$group in {"port input req_" "port input scrub_req_" "port input rst_n"}} {
     incr inputs [dict get $counts $group]
   }
 }

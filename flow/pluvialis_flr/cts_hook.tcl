@@ -154,6 +154,132 @@ foreach target $targets {
   }
 }
 
+# Late branches. Where the tree builder left a branch buffer in the channel
+# with a long wire to registers at the west band, those registers came out
+# 90 ps after the mean at SS (R12 at placement: the DMA and quiesce port
+# registers), past sign-off's limit on port registers. The buffer that feeds
+# such registers, or the clock gate above them, is hung from the nearby
+# branch whose arrival brings the earliest and the latest of them nearest the
+# mean instead.
+proc clock_pin_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_parent {inst} {
+  set iterm [clock_pin_of $inst]
+  expr {$iterm eq "" ? "" : [driver [$iterm getNet]]}
+}
+
+estimate_parasitics -placement
+set register_pins {}
+set sum 0.0
+foreach pin [all_registers -clock clk -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match u_slice* $name]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  lappend register_pins [list [sta::sta_to_db_inst [$pin instance]] $arrival]
+  set sum [expr {$sum + $arrival}]
+}
+set mean [expr {$sum / [llength $register_pins]}]
+
+# each register's handle: the buffer above the highest clock gate on its
+# path, or the buffer that drives its own clock net, so that no move skips a gate
+set handles [dict create]
+foreach entry $register_pins {
+  lassign $entry inst arrival
+  set handle [clock_parent $inst]
+  while {$handle ne ""} {
+    if {[string match ICG* [[$handle getMaster] getName]]} {
+      set handle [clock_parent $handle]
+      continue
+    }
+    set above [driver [[$handle findITerm A] getNet]]
+    set gated 0
+    for {set walk $above} {$walk ne ""} {set walk [clock_parent $walk]} {
+      if {[string match ICG* [[$walk getMaster] getName]]} {
+        set gated 1
+        break
+      }
+      if {![is_buffer $walk]} break
+    }
+    if {!$gated} break
+    set handle $above
+  }
+  if {$handle eq "" || ![is_buffer $handle]} continue
+  set key [$handle getName]
+  if {![dict exists $handles $key]} {
+    dict set handles $key [list $arrival $arrival]
+  }
+  lassign [dict get $handles $key] early late
+  dict set handles $key [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+}
+
+# The deepest first, and no buffer above a moved one, where it was or where
+# it went, moves too, so that no register is moved twice.
+set reach_dbu [expr {round($rehang_reach * $dbu)}]
+set rehung 0
+set order [lsort -integer -decreasing -index 1 [lmap name [dict keys $handles] {
+  list $name [net_depth [[[$block findInst $name] findITerm Y] getNet]]
+}]]
+set locked {}
+set moved {}
+foreach entry $order {
+  set name [lindex $entry 0]
+  lassign [dict get $handles $name] early late
+  if {$late < $mean + $clock_late_limit || $name in $locked} continue
+  set handle [$block findInst $name]
+  set input [[$handle findITerm A] getNet]
+  set input_arrival [get_property [get_pins $name/A] arrival_max_rise]
+  lassign [$handle getLocation] x y
+  set best ""
+  set best_error [expr {max($late - $mean, $mean - $early)}]
+  foreach net [dict keys $register_nets] {
+    set source [driver $net]
+    if {$source eq "" || $net eq $input || [$net getName] eq [[[$handle findITerm Y] getNet] getName]} continue
+    lassign [$source getLocation] source_x source_y
+    if {abs($source_x - $x) + abs($source_y - $y) > $reach_dbu} continue
+    # never below the handle itself, nor below a buffer already moved,
+    # whose arrivals have changed
+    set below 0
+    for {set walk $source} {$walk ne ""} {set walk [clock_parent $walk]} {
+      if {$walk eq $handle || [$walk getName] in $moved} {
+        set below 1
+        break
+      }
+      if {![is_buffer $walk]} break
+    }
+    if {$below} continue
+    set arrival [get_property [get_pins [$source getName]/Y] arrival_max_rise]
+    if {$arrival eq ""} continue
+    set shift [expr {$arrival - $input_arrival}]
+    set error [expr {max($late + $shift - $mean, $mean - $early - $shift)}]
+    if {$error < $best_error - 10.0} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} continue
+  for {set walk [clock_parent $handle]} {$walk ne ""} {set walk [clock_parent $walk]} {
+    lappend locked [$walk getName]
+  }
+  [$handle findITerm A] disconnect
+  [$handle findITerm A] connect $best
+  lappend moved $name
+  for {set walk [clock_parent $handle]} {$walk ne ""} {set walk [clock_parent $walk]} {
+    lappend locked [$walk getName]
+  }
+  puts [format "%s hung from %s: its registers %.1f ps after the mean, about %.1f ps after" \
+    $name [$best getName] [expr {$late - $mean}] $best_error]
+  incr rehung
+}
+puts "late branches hung again: $rehung"
+
 # Tree targets at the slice boundary. Balanced to the slices' mean, the tree
 # clocked the registers that capture the slices' responses and credits up to
 # 74 ps after a slice's reference register (R10, SS), and their hold across

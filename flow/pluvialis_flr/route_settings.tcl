@@ -14,6 +14,11 @@ set boundary_delay_buffer BUFx12f_ASAP7_75t_L
 set boundary_delay_stages 4
 set spine_clock_gate u_router.u_spine_gate.u_icg
 
+# registers later than the mean by this much at SS, at placement (ps), are
+# hung from a nearby branch within the reach (um)
+set clock_late_limit 30.0
+set rehang_reach 60.0
+
 # timing repair margins, in ps
 set setup_margin 15
 set hold_margin 12

@@ -517,8 +517,12 @@ Clocking
 Each slice builds its own tree from its ``clk`` pin. The top tree balances the top's registers against
 the slices' internal insertion delay, so that top and slice registers see the same arrival: the slice's
 timing views carry its mean register arrival as the clock tree path of ``clk``, which the top's tree
-builder counts at each slice's pin. After the tree is built, the slices' clock pins and the spine's clock
-gate are clocked four buffer stages later (see Port budgets). SRAM clock pins
+builder counts at each slice's pin. After the tree is built, registers that come 30 ps or more after the
+mean at SS are hung, at the buffer above their highest clock gate, from a branch within 60 um whose arrival
+brings them nearest the mean, and then the slices' clock pins and the spine's clock gate are clocked four
+buffer stages later (see Port budgets). The first of these steps keeps the port registers within
+sign-off's limit when a placement leaves a branch buffer far from its registers, as R12's first top did
+to the DMA and quiesce port registers (91.5 ps after the mean at placement, against 12.2 ps in R10). SRAM clock pins
 hang on the register tree of their level, not on a separate branch. ``apb_clk`` has its own tree, which
 reaches only the APB side of the handshake.
 

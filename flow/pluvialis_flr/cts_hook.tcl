@@ -154,13 +154,33 @@ foreach target $targets {
   }
 }
 
-# Late branches. Where the tree builder left a branch buffer in the channel
-# with a long wire to registers at the west band, those registers came out
-# 90 ps after the mean at SS (R12 at placement: the DMA and quiesce port
-# registers), past sign-off's limit on port registers. The buffer that feeds
-# such registers, or the clock gate above them, is hung from the nearby
-# branch whose arrival brings the earliest and the latest of them nearest the
-# mean instead.
+proc delay_clock_pin {iterm stages name} {
+  global block db boundary_delay_buffer
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block [$db findMaster $boundary_delay_buffer] clkbuf_${name}_$stage]
+    set output [odb::dbNet_create $block clknet_${name}_$stage]
+    $output setSigType CLOCK
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  $iterm connect $net
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] clocked $stages stages later"
+}
+
+# Port registers off the mean. Where the tree builder left a branch buffer
+# in the channel with a long wire to registers at the west band, those
+# registers came out 90 ps after the mean at SS (R12 at placement: the DMA
+# and quiesce port registers), past sign-off's limit on port registers; R13's
+# step for late ones alone left six DMA output registers 59.5 ps early. The
+# buffer that feeds port registers 30 ps or more from the mean, or the clock
+# gate above them, is hung from the nearby branch whose arrival brings the
+# earliest and the latest of its registers nearest the mean instead.
 proc clock_pin_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -175,7 +195,47 @@ proc clock_parent {inst} {
   expr {$iterm eq "" ? "" : [driver [$iterm getNet]]}
 }
 
+# the registers that the ports reach through logic alone, either way
+proc port_registers {patterns} {
+  global block
+  set found {}
+  set seen {}
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend pending [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]]
+        break
+      }
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net way
+    if {[dict exists $seen $way,[$net getName]]} continue
+    dict set seen $way,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {($way eq "forward") != [$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL" || [$other getSigType] in {POWER GROUND CLOCK}} continue
+        if {($way eq "forward" && [$other isOutputSignal]) || ($way eq "back" && [$other isInputSignal])} {
+          lappend pending [list [$other getNet] $way]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 estimate_parasitics -placement
+set port_registers [port_registers $clock_port_groups]
 set register_pins {}
 set sum 0.0
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -183,7 +243,8 @@ foreach pin [all_registers -clock clk -clock_pins] {
   if {[string match u_slice* $name]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq ""} continue
-  lappend register_pins [list [sta::sta_to_db_inst [$pin instance]] $arrival]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  lappend register_pins [list $inst $arrival [dict exists $port_registers [$inst getName]]]
   set sum [expr {$sum + $arrival}]
 }
 set mean [expr {$sum / [llength $register_pins]}]
@@ -192,7 +253,7 @@ set mean [expr {$sum / [llength $register_pins]}]
 # path, or the buffer that drives its own clock net, so that no move skips a gate
 set handles [dict create]
 foreach entry $register_pins {
-  lassign $entry inst arrival
+  lassign $entry inst arrival port
   set handle [clock_parent $inst]
   while {$handle ne ""} {
     if {[string match ICG* [[$handle getMaster] getName]]} {
@@ -214,10 +275,10 @@ foreach entry $register_pins {
   if {$handle eq "" || ![is_buffer $handle]} continue
   set key [$handle getName]
   if {![dict exists $handles $key]} {
-    dict set handles $key [list $arrival $arrival]
+    dict set handles $key [list $arrival $arrival 0]
   }
-  lassign [dict get $handles $key] early late
-  dict set handles $key [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+  lassign [dict get $handles $key] early late ports
+  dict set handles $key [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}] [expr {$ports + $port}]]
 }
 
 # The deepest first, and no buffer above a moved one, where it was or where
@@ -231,8 +292,9 @@ set locked {}
 set moved {}
 foreach entry $order {
   set name [lindex $entry 0]
-  lassign [dict get $handles $name] early late
-  if {$late < $mean + $clock_late_limit || $name in $locked} continue
+  lassign [dict get $handles $name] early late ports
+  if {!$ports || [string match clkbuf_macro_* $name] || $name in $locked} continue
+  if {$late < $mean + $clock_late_limit && $early > $mean - $clock_late_limit} continue
   set handle [$block findInst $name]
   set input [[$handle findITerm A] getNet]
   set input_arrival [get_property [get_pins $name/A] arrival_max_rise]
@@ -274,11 +336,62 @@ foreach entry $order {
   for {set walk [clock_parent $handle]} {$walk ne ""} {set walk [clock_parent $walk]} {
     lappend locked [$walk getName]
   }
-  puts [format "%s hung from %s: its registers %.1f ps after the mean, about %.1f ps after" \
-    $name [$best getName] [expr {$late - $mean}] $best_error]
+  puts [format "%s hung from %s: its registers %+.1f to %+.1f ps from the mean, now within about %.1f ps" \
+    $name [$best getName] [expr {$early - $mean}] [expr {$late - $mean}] $best_error]
   incr rehung
 }
-puts "late branches hung again: $rehung"
+puts "branches of port registers hung again: $rehung"
+
+# Early port registers that no nearby branch serves, timed again after the
+# moves: their clock gate, or the buffer that drives them, gets up to three
+# buffer stages in front, as far as its latest register allows.
+estimate_parasitics -placement
+set groups [dict create]
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[string match u_slice* [get_full_name $pin]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  set sum [expr {$sum + $arrival}]
+  incr count
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set group [clock_parent $inst]
+  for {set walk $group} {$walk ne ""} {set walk [clock_parent $walk]} {
+    if {[string match ICG* [[$walk getMaster] getName]]} {
+      set group $walk
+      break
+    }
+  }
+  if {$group eq "" || [string match clkbuf_macro_* [$group getName]]} continue
+  set key [$group getName]
+  if {![dict exists $groups $key]} {
+    dict set groups $key [list $arrival $arrival 0]
+  }
+  lassign [dict get $groups $key] early late ports
+  dict set groups $key [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}] \
+    [expr {$ports + [dict exists $port_registers [$inst getName]]}]]
+}
+set mean [expr {$sum / $count}]
+set delayed 0
+dict for {name span} $groups {
+  lassign $span early late ports
+  if {!$ports || $early > $mean - $clock_late_limit} continue
+  set stages 0
+  set best_error [expr {max($late - $mean, $mean - $early)}]
+  foreach stage_count {1 2 3} {
+    set shift [expr {$stage_count * $clock_stage_delay}]
+    set error [expr {max($late + $shift - $mean, $mean - $early - $shift)}]
+    if {$error < $best_error - 5.0} {
+      set stages $stage_count
+      set best_error $error
+    }
+  }
+  if {!$stages} continue
+  delay_clock_pin [clock_pin_of [$block findInst $name]] $stages ${name}_early
+  incr delayed
+}
+puts "early port register groups delayed: $delayed"
 
 # Tree targets at the slice boundary. Balanced to the slices' mean, the tree
 # clocked the registers that capture the slices' responses and credits up to
@@ -287,24 +400,6 @@ puts "late branches hung again: $rehung"
 # pins are clocked a few buffer stages later instead, and so is the spine's
 # clock gate, whose registers launch the requests into the slices, so that
 # the request inputs keep their timing.
-proc delay_clock_pin {iterm stages name} {
-  global block db boundary_delay_buffer
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  $iterm disconnect
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block [$db findMaster $boundary_delay_buffer] clkbuf_${name}_$stage]
-    set output [odb::dbNet_create $block clknet_${name}_$stage]
-    $output setSigType CLOCK
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set net $output
-  }
-  $iterm connect $net
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] clocked $stages stages later"
-}
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ctx_slice"} {

@@ -14,10 +14,12 @@ set boundary_delay_buffer BUFx12f_ASAP7_75t_L
 set boundary_delay_stages 4
 set spine_clock_gate u_router.u_spine_gate.u_icg
 
-# registers later than the mean by this much at SS, at placement (ps), are
-# hung from a nearby branch within the reach (um)
+# port registers of these ports, this far from the mean at SS at placement
+# (ps), are hung from a nearby branch within the reach (um)
+set clock_port_groups {ctx_* qsc_* flr_* dma_*}
 set clock_late_limit 30.0
 set rehang_reach 60.0
+set clock_stage_delay 18.0
 
 # timing repair margins, in ps
 set setup_margin 15
@@ -27,6 +29,9 @@ set hold_margin 12
 # and a new global route of every net around the repaired cells
 set repair_held_ports {test_mode 0}
 set eco_route_all 1
+
+# after routing, a second repair under the shift mode's constraints
+set final_input 5_4_shift_eco.odb
 
 # routing, with M8 and M9 left to the supply mesh
 set min_routing_layer M2

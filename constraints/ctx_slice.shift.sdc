@@ -34,12 +34,13 @@ set outside_hold [port_reference clk min]
 
 # request, scrub and reset inputs
 set_input_delay {*}$outside_setup -max $top_side [get_ports {req_* scrub_req_* rst_n}]
-set_input_delay {*}$outside_hold -add_delay -min 15 [get_ports {req_*}]
+set_input_delay {*}$outside_hold -add_delay -min 10 [get_ports {req_*}]
 set_input_delay {*}$outside_hold -add_delay -min 40 [get_ports {scrub_req_*}]
-set_input_delay {*}$outside_hold -add_delay -min 10 [get_ports {rst_n}]
+set_input_delay {*}$outside_hold -add_delay -min -10 [get_ports {rst_n}]
 
 # response, credit, scrub and status outputs
 set_output_delay {*}$outside_setup -max $top_side [get_ports {rsp_* crd_* scrub_done_* stat_*}]
-set_output_delay {*}$outside_hold -add_delay -min -40 [get_ports {crd_* rsp_*}]
+set_output_delay {*}$outside_hold -add_delay -min -65 [get_ports {crd_*}]
+set_output_delay {*}$outside_hold -add_delay -min -50 [get_ports {rsp_*}]
 set_output_delay {*}$outside_hold -add_delay -min 0 [get_ports {scrub_done_*}]
 set_output_delay {*}$outside_hold -add_delay -min -5 [get_ports {stat_*}]

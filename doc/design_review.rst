@@ -215,7 +215,7 @@ the findings below; the section and the budgets were changed before the slice wa
      - The section says that the top's side is the flat slack less the slice's own, so it holds the flat
        path's reconvergence credit, which the arrival figures leave out; the budget comes from the top's
        side, which is what the share check tests.
-     - flat timing's share check (R12)
+     - flat timing's share check (R13)
    * - 3
      - Three budgets left less than the stated guard (``scrub_done_*`` +13.6 ps, ``stat_*`` +13.7 ps on
        hold at FF, ``scan_out*`` +19.4 ps on setup at SS), and four others were rounded harder than the
@@ -224,19 +224,19 @@ the findings below; the section and the budgets were changed before the slice wa
      - Every budget follows the rule at FF and SS alike, rounded to 5 ps against the slice:
        ``scrub_done_*`` 0, ``stat_*`` -5, ``scan_out*`` half period + 285, ``req_*`` +15, ``rst_n`` +10,
        ``scan_in*`` half period + 205 and -25 (the hold at SS binds).
-     - flat timing's share check (R12)
+     - flat timing's share check (R13)
    * - 4
      - The spine's later clock moves the top's own paths into and out of the spine registers (38 ps of
        hold at FF, 75 ps of setup at SS), which the draft did not mention.
      - medium
      - The section states it; the spine registers drive only the slices, and the top's repair after the
        tree sees the paths into them.
-     - the top's sign-off in both modes (R12)
+     - the top's sign-off in both modes (R13)
    * - 5
      - ``scrub_req_*`` hold at SS was not shown.
      - low
      - Shown (+223.0 ps at worst, +98 ps expected).
-     - flat timing's share check (R12)
+     - flat timing's share check (R13)
    * - 6
      - Three statements were wrong: all capture registers late at FF (u_slice3's are on time), every top
        port held to half of the period (only the ports no other limit names), and hundreds of buffers at
@@ -248,7 +248,7 @@ the findings below; the section and the budgets were changed before the slice wa
      - No shift-mode figures, so the ``scan_en`` budget could not be checked.
      - low
      - The ``scan_en`` rows of shift mode are in the table.
-     - flat timing's share check in shift mode (R12)
+     - flat timing's share check in shift mode (R13)
 
 Mutant survivors of run R6
 ==========================

@@ -231,8 +231,8 @@ slice register nearest the slice's mean, at each corner; a run with one corner, 
 from the register nearest the mean at that corner. The flow's sessions that time two corners at once
 count the setup budgets from the register nearest the mean at the slow corner and the hold budgets from
 the one nearest the mean at the fast corner. Release 1.4 derives each group's budget from the top's side
-measured in flat timing, in its worst placement, with a guard (Pluvialis-FLR Specification, section Port
-budgets):
+measured in flat timing, in its worst placement, in the worse of two layouts (R10 and R13), with a guard
+(Pluvialis-FLR Specification, section Port budgets):
 
 .. list-table::
    :header-rows: 1
@@ -252,15 +252,15 @@ budgets):
      - release 1.4 (hold)
    * - ``rst_n``
      - 588 ps (shift: half period)
-     - +5 ps
+     - -10 ps
      - release 1.4 (hold)
    * - ``crd_*``
      - 588 ps (shift: half period)
-     - -40 ps
+     - -65 ps
      - release 1.4 (hold)
    * - ``rsp_*``
-     - 588 ps (shift: half period)
-     - -45 ps
+     - 593 ps (shift: half period)
+     - -50 ps
      - release 1.4 (hold)
    * - ``scrub_done_*``
      - 588 ps (shift: half period)
@@ -271,8 +271,8 @@ budgets):
      - 0 ps
      - release 1.4 (hold)
    * - ``scan_in*``
-     - half period + 210 ps
-     - -25 ps
+     - half period + 225 ps
+     - -40 ps
      - release 1.4
    * - ``scan_out*``
      - half period + 280 ps
@@ -739,10 +739,17 @@ final database once the port budgets' reference registers are chosen, so every p
 and the clock pin of its reference register (``-reference_pin``). That register differs by corner, hence
 one file per corner. The files need no other script. Each is read back in a plain OpenSTA session that
 loads only the hand-off netlist, Liberty and SPEF of its level, and the read must give no error, no
-warning from an SDC line and no unconstrained endpoint. The worst slacks of that read-back for release 1.3
-(the slice of R9, the ECO'd top of R10) are below, in ps. The top's hold figures are lower than its own sign-off's (+24.3 and +10.2 ps in functional
-mode at SS and FF). The read-back takes the slices from their hand-off Liberty models, where sign-off takes
-the views that the flow writes for the top, and the difference between the two models was not analysed.
+warning from an SDC line and no unconstrained endpoint, and its worst setup and hold slack of each mode
+and corner must lie within 2 ps of the level's own sign-off, on either side. The worst slacks of that
+read-back for release 1.3 (the slice of R9, the ECO'd top of R10) are below, in ps. The top's hold figures
+were below its own sign-off's (+24.3 and +10.2 ps in functional mode at SS and FF), and the check with its
+tolerance fails on them: the flow's slice views, which the top was built and signed off with, carried the
+SDC's 5 fF port load in every clock-to-output arc (10.6 to 16.3 ps at SS, 5.9 to 10.8 ps at FF), on top of
+the load that the top gives each pin, so the top read the hold of paths from slice outputs 11.7 ps (SS) and
+6.3 ps (FF) kinder than the hand-off Liberty does. Since release 1.4 neither writer keeps a port load or
+driver, and the two models are the same. Both remain kinder than flat timing on those paths, by about
+10 ps at SS and 6 ps at FF: a timing model holds one arc per pin, from the late analysis, and does not see
+the slew at the slice's clock pin.
 
 .. list-table::
    :header-rows: 1

@@ -671,59 +671,76 @@ the tree sees both.
 
 The budgets since release 1.4 come from the table and these delays, less a guard of 15 ps on hold and
 20 ps on setup (100 ps for the scan enable's 1.6 ns route in shift mode), at FF and SS alike, rounded to
-5 ps against the slice. The guard covers the top's next layout: its tree, placement and repair change
-from run to run by amounts that were not measured, and the delays above are estimates at placement.
-Input hold budgets stop at +40 ps and output hold budgets at +20 ps, beyond which no slice pin needs a
-hold buffer.
+5 ps against the slice. The guard covers the top's next layout. Input hold budgets stop at +40 ps and
+output hold budgets at +20 ps, beyond which no slice pin needs a hold buffer.
+
+The first top built to these budgets (R13) moved by more than the guard on four groups. Where R10 and the
+delays let the top's side expect +16.9 ps (``rst_n``, hold, FF), +21.6 ps (``crd_*``, hold, SS), +24.3 ps
+(``scan_in*``, setup, SS) and +21.5 ps (``scan_in*``, hold, FF), R13 gave -4.3 ps (its synchronizer's
+register clocked 81 ps before the reference), -8.9 ps, 0.0 ps and 2.1 ps, and 6.7 ps on ``rsp_*`` hold at
+SS where +15.9 ps was expected. From R10 to R13 the top's side of a group moved by up to
+30 ps. The budgets were derived again from the worse of the two layouts, with the same guard; the table
+gives both, the first as R13 was built, the second for the next layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 16 44
+   :widths: 15 21 17 17 30
 
    * - Group
      - Setup (max delay)
-     - Hold (min delay)
-     - Top's side expected: hold FF / SS, setup SS
+     - Hold, R13
+     - Hold, next
+     - R13's top side: hold FF / SS, setup SS
    * - ``req_*``
      - 588 ps
      - +15 ps
-     - +18.4 / +52.1
+     - +10 ps
+     - +13.4 / +42.7
    * - ``scrub_req_*``
      - 588 ps
      - +40 ps
-     - +52.8 / +98.0
+     - +40 ps
+     - +25.4 / above +60
    * - ``rst_n``
      - 588 ps
      - +10 ps
-     - +16.9 / +73.9
+     - -10 ps
+     - -4.3 / +58.4
    * - ``scan_in*``
-     - half period + 205 ps
+     - half period + 205 ps (next: + 225 ps)
      - -25 ps
-     - +21.5 / +19.8, setup +24.3
+     - -40 ps
+     - +2.1 / +11.7, setup 0.0
    * - ``scan_en`` (shift)
      - half period + 1,635 ps
      - +40 ps
-     - +98.2 (FF), setup +100.6
+     - +40 ps
+     - shift mode
    * - ``crd_*``
      - 588 ps
      - -40 ps
-     - +18.7 / +21.6
+     - -65 ps
+     - +1.4 / -8.9
    * - ``rsp_*``
-     - 588 ps
+     - 588 ps (next: 593 ps)
      - -40 ps
-     - +23.8 / +15.9, setup +31.9
+     - -50 ps
+     - +30.0 / +6.7, setup +17.0
    * - ``scrub_done_*``
      - 588 ps
      - 0 ps
-     - +18.6 / +30.0
+     - 0 ps
+     - +42.2 / +54.6
    * - ``stat_*``
      - 588 ps
      - -5 ps
-     - +18.7 / +39.7
+     - -5 ps
+     - +46.4 / above +60
    * - ``scan_out*``
      - half period + 285 ps
      - +20 ps
-     - +54.5 / +84.3, setup +24.4
+     - +20 ps
+     - above +60, setup +57.4
 
 In shift mode the functional pins keep their hold budgets and have half of the test period for setup. The
 slice's sign-off configuration holds each group to its budget. The budgets hold in all four placements,

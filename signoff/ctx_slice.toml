@@ -46,27 +46,27 @@ load_ff = 5.0
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.015, 0.588]
+input_ns = [0.010, 0.588]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.010, 0.588]
+input_ns = [-0.010, 0.588]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.025, 0.793]
+input_ns = [-0.040, 0.813]
 
 [[timing.port]]
 name = "crd_*"
 modes = ["func"]
-output_ns = [-0.040, 0.588]
+output_ns = [-0.065, 0.588]
 
 [[timing.port]]
 name = "rsp_*"
 modes = ["func"]
-output_ns = [-0.040, 0.588]
+output_ns = [-0.050, 0.593]
 
 [[timing.port]]
 name = "scrub_done_*"
@@ -94,17 +94,17 @@ load_ff = 5.0
 [[timing.port]]
 name = "req_*"
 modes = ["shift"]
-input_pct = [0.15, 50.0]
+input_pct = [0.1, 50.0]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_pct = [0.1, 50.0]
+input_pct = [-0.1, 50.0]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_pct = [-0.25, 52.05]
+input_pct = [-0.4, 52.25]
 
 [[timing.port]]
 name = "scan_en"
@@ -114,12 +114,12 @@ input_pct = [0.4, 66.35]
 [[timing.port]]
 name = "crd_*"
 modes = ["shift"]
-output_pct = [-0.4, 50.0]
+output_pct = [-0.65, 50.0]
 
 [[timing.port]]
 name = "rsp_*"
 modes = ["shift"]
-output_pct = [-0.4, 50.0]
+output_pct = [-0.5, 50.0]
 
 [[timing.port]]
 name = "scrub_done_*"

@@ -19,19 +19,19 @@ pluvialis_flr,bench_idle_read_latency,8
 pluvialis_flr,bench_live_per_kcycle,1000
 pluvialis_flr,bench_single_slice_per_kcycle,1000
 pluvialis_flr,bench_worst_scrub_pass_cycles,1024
-pluvialis_flr,cell_area_um2,6096.13
+pluvialis_flr,cell_area_um2,6167.6
 pluvialis_flr,core_area_um2,97589.2
 pluvialis_flr,die_area_um2,98957.4
 pluvialis_flr,excepted_endpoints,540
 pluvialis_flr,exceptions,15
-pluvialis_flr,hold_slack_ns,0.006815
+pluvialis_flr,hold_slack_ns,-9e-06
 pluvialis_flr,max_delays_ns,11.176
 pluvialis_flr,period_ns,1.176
-pluvialis_flr,power_mw,181.907
-pluvialis_flr,setup_slack_ns,0.02671
+pluvialis_flr,power_mw,181.784
+pluvialis_flr,setup_slack_ns,0.025046
 pluvialis_flr,synth_cells,31265
 pluvialis_flr,timed_endpoints,47730
-pluvialis_flr,wire_length_um,339888
+pluvialis_flr,wire_length_um,341707
 pluvialis_flr_eco,bench_idle_read_latency,8
 pluvialis_flr_eco,bench_live_per_kcycle,1000
 pluvialis_flr_eco,bench_single_slice_per_kcycle,1000

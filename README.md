@@ -68,22 +68,51 @@ The integration notes, section Make targets, describe every target. Documents ar
 
 ## Status
 
-Signed off at both levels (R9, `scan_en` timed in shift) and with the ECO of release 1.3 (R10). R11
-rebuilt all three from a clean checkout and passed `make signoff`. Nothing is open, so there is no
-`signoff/pending`.
+Release 1.3 is signed off at both levels (R9) and with its ECO (R10); R11 rebuilt it from a clean checkout.
+Release 1.4 (issue 19: budgets true of the top) is under way and not signed off. Its slice signs off (R12,
+recorded): setup +34.1 ps at SS, hold +1.3 ps at FF, 971 hold buffers, 267 of them on port inputs (goal at
+most 324; R9: 649), cell area 2,774.75 um2 (goal at most 2,796.55). Its top (R13) misses sign-off by
+-0.009 ps of shift hold at FF and 59.55 ps of port-register skew against 58.8 ps; flat timing passes with
++20.8 ps of boundary hold at FF (R10: +1.1), and the new share check fails on three groups. The fixes (a
+second hold repair in shift mode after routing, the port-register step of the top's tree, and budgets
+derived from two layouts) are committed but not yet built. `signoff/pending` lists the misses.
+
+| Release 1.4 target | Limit or goal | Measured | Run, commit |
+|---|---|---|---|
+| slice sign-off with the new budgets | SIGNOFF PASS | PASS, 28 passed | R12, 09e5ff8 and bbfd9a8 |
+| slice hold buffers on port inputs | at most 324 | 267 (total 971) | R12 |
+| slice cell area | at most 2,796.55 um2 | 2,774.75 um2 | R12 |
+| top sign-off | SIGNOFF PASS | FAIL: shift hold -0.009 ps at FF, port skew 59.55 ps | R13, 77913a9 |
+| top setup SS / hold FF (func) | slack >= 0 | +25.0 / +7.6 ps | R13 |
+| flat timing, every placement | no path fails | pass; boundary hold +20.8 ps at FF, +60.2 ps at SS | R13 |
+| no side overruns its share | none | 3 group-corners: `rst_n` -4.3 ps FF, `crd_*` -8.9 ps SS, -2.1 ps TT | R13 |
+| top power (before the ECO) | ECO'd top at most 181.9 mW | 181.8 mW | R13 |
+| hand-off model against sign-off | within 2 ps | views fixed (no port load); not rebuilt on a signed-off top | bbfd9a8 |
 
 ## Open items and known weaknesses
 
-Each is given in full in the runs record, section Release notes.
+Each is given in full in the runs record, section Release notes, or sections R12 and R13.
+
+- Release 1.4: the share check takes the slice side from the slice's own sign-off where it lists the pin,
+  and elsewhere estimates it at the slice's first cell, so the wire inside the slice falls to the top; the
+  pin slacks that it reads were up to 58 ps kinder than the worst path on three output groups' setup at
+  SS in R10, not analysed.
+- Release 1.4: the top's side of a group moved by up to 30 ps between R10 and R13, twice the guard.
+- Release 1.4: the later spine clock costs the top about 450 hold buffers on the paths into the spine.
+- Release 1.4: the ECO of release 1.3 on R13's top ends at -15.0 ps of hold at FF by its own report, on the
+  context port's inputs, since its registers move the port budgets' reference register.
 
 - The ECO's figures are from R10, run in R9's build folder; R11's clean rebuild holds them within 2%.
 - The ECO's lock check has only its files item; the `faults` check has no `[[fault]]` at any level.
 - Sign-off counts 207 rerouted ECO nets, the stage 197; the other 10 were not identified.
-- Flat hold at FF is +1.1 ps (`u_slice0` `rsp_*`) and +1.8 ps (`u_slice1` `crd_*`), cause not analysed;
-  `scan_en` hold is +5.0 ps; the top's port-register skew is 52.8 ps against 58.8 ps.
+- Release 1.3: flat hold at FF is +1.1 ps (`u_slice0` `rsp_*`) and +1.8 ps (`u_slice1` `crd_*`): the slice's
+  outputs were launched too near the top's late capture registers, which release 1.4's budgets and tree
+  targets address (R13: +20.8 ps); `scan_en` hold is +5.0 ps; port-register skew 52.8 ps against 58.8 ps.
 - The tree hook knows the buffers it moves by their repair names (`wire*`, `max_length*`).
 - The top's repair after routing routes every net globally again (`eco_route_all`), because of GRT-0703.
-- Hand-off SDC reads the top's hold at +17.0 and +7.1 ps against +24.3 and +10.2 ps, not analysed.
+- Release 1.3's hand-off reads the top's hold at +17.0 and +7.1 ps against +24.3 and +10.2 ps: the flow's
+  slice views carried a 5 fF port load in every output arc (fixed for release 1.4); both models remain
+  about 10 ps (SS) and 6 ps (FF) kinder than flat timing on slice outputs.
 - Slice register arrivals differ by 10.5 ps at FF and 18.0 ps at SS; top skew is 123.8 ps at SS.
 - The slice's fill is 64.1% with 1,306 hold buffers; the rise on memory pins since R6 was not isolated.
 - Stages that defer port budgets read the constraints twice, without effect on the result.
@@ -94,6 +123,8 @@ Each is given in full in the runs record, section Release notes.
 - The slice's assertion guard is repeated in five modules, each with its own flag.
 
 ## Releases
+
+- release 1.4 (not tagged): in progress, see Status; the runs record, sections R12 and R13.
 
 - `release-1.3` (3924e20, inputs of 339dddd): R9's slice and R10's top with `UNDERFLOW_FUNC` at 0x054.
   SIGNOFF PASS for both levels (R9) and the ECO'd top (R10), also with `--release`; R11 passed. The runs

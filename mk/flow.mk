@@ -7,6 +7,9 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 FLOW_STEPS := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_pdn 3_1_global 3_2_repair 3_3_detail \
   4_1_cts 4_2_repair 4_3_shift 5_1_global_route 5_2_detail_route 5_3_eco final
+# the top repairs the shift mode's hold again after routing
+FLOW_STEPS_ctx_slice := $(FLOW_STEPS)
+FLOW_STEPS_pluvialis_flr := $(filter-out final,$(FLOW_STEPS)) 5_4_shift_eco final
 STEP_SCRIPT_2_1_floorplan = flow/$(1)/floorplan.tcl
 STEP_SCRIPT_2_2_macros = flow/$(1)/macros.tcl
 STEP_SCRIPT_2_3_pins = flow/$(1)/pins.tcl
@@ -21,11 +24,13 @@ STEP_SCRIPT_4_3_shift = flow/scripts/shift_hold.tcl
 STEP_SCRIPT_5_1_global_route = flow/scripts/global_route.tcl
 STEP_SCRIPT_5_2_detail_route = flow/scripts/detail_route.tcl
 STEP_SCRIPT_5_3_eco = flow/scripts/eco.tcl
+STEP_SCRIPT_5_4_shift_eco = flow/scripts/shift_eco.tcl
 STEP_SCRIPT_final = flow/scripts/final.tcl
 
 # settings of the stages from the clock tree on, and the scripts that a stage sources
-LATE_STEPS := 4_1_cts 4_2_repair 4_3_shift 5_1_global_route 5_2_detail_route 5_3_eco final
+LATE_STEPS := 4_1_cts 4_2_repair 4_3_shift 5_1_global_route 5_2_detail_route 5_3_eco 5_4_shift_eco final
 STEP_SOURCES_4_1_cts = flow/scripts/clock_leaf_split.tcl flow/scripts/scan_reorder.tcl
+STEP_SOURCES_5_4_shift_eco = flow/scripts/eco.tcl
 step_settings = $(if $(filter $(2),$(LATE_STEPS)),flow/$(1)/route_settings.tcl) $(STEP_SOURCES_$(2)) \
   $(wildcard $(STEP_HOOKS_$(2)))
 STEP_HOOKS_4_1_cts = flow/$(1)/cts_hook.tcl
@@ -120,8 +125,8 @@ build/$(1)/$(3).odb: build/$(1)/stamps/$(3).hash build/$(1)/$(2).odb
 	$$(call run_openroad,$(1),$$(call STEP_SCRIPT_$(3),$(1)),$(3))
 endef
 
-chain_rules = $(foreach i,$(shell seq 2 $(words $(FLOW_STEPS))),\
-  $(eval $(call step_rules,$(1),$(word $(shell expr $(i) - 1),$(FLOW_STEPS)),$(word $(i),$(FLOW_STEPS)))))
+chain_rules = $(foreach i,$(shell seq 2 $(words $(FLOW_STEPS_$(1)))),\
+  $(eval $(call step_rules,$(1),$(word $(shell expr $(i) - 1),$(FLOW_STEPS_$(1))),$(word $(i),$(FLOW_STEPS_$(1))))))
 
 # slice
 SYNTH_INPUTS_ctx_slice = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv)) constraints/ctx_slice.func.sdc

@@ -1,9 +1,20 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join $flow_dir $level route_settings.tcl]
 
+# The functional pass repairs the routed design. A level that lists a shift
+# pass (shift_eco.tcl) repairs it again under the shift mode's constraints,
+# which the functional mode's case analysis keeps off the scan enable's paths:
+# R13's top signed off at -0.009 ps of scan enable hold at FF in shift mode.
+set eco_mode [expr {[info exists ::env(FLOW_ECO_MODE)] ? $::env(FLOW_ECO_MODE) : "func"}]
+set eco_input [dict get {func 5_2_detail_route.odb shift 5_3_eco.odb} $eco_mode]
+set eco_output [dict get {func 5_3_eco.odb shift 5_4_shift_eco.odb} $eco_mode]
+if {$eco_mode eq "shift"} {
+  set flow_sdc [lmap sdc $flow_sdc {string map {.func. .shift.} $sdc}]
+}
+
 set ::clock_tree_built 1
 set ::env(FLOW_CORNERS) "slow fast"
-open_stage 5_2_detail_route.odb -defer
+open_stage $eco_input -defer
 set_propagated_clock [all_clocks]
 
 file mkdir [file join $build_dir reports]
@@ -44,7 +55,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-extract_routed 5_2_detail_route.odb
+extract_routed $eco_input
 read_port_budgets
 report_closure before
 
@@ -78,7 +89,7 @@ est::set_parasitics_src placement
 # Case analysis keeps repair off the nets of test ports held constant in
 # the flow's mode, though sign-off checks their slew in every mode, so
 # they are freed while repair_design runs.
-set held_ports [expr {[info exists repair_held_ports] ? $repair_held_ports : {}}]
+set held_ports [expr {[info exists repair_held_ports] && $eco_mode eq "func" ? $repair_held_ports : {}}]
 foreach {port value} $held_ports {
   unset_case_analysis [get_ports $port]
 }
@@ -261,14 +272,14 @@ if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 
-save_stage 5_3_eco.odb
+save_stage $eco_output
 
-extract_routed 5_3_eco.odb
+extract_routed $eco_output
 report_closure after
 group_path -name inputs -from [all_inputs]
 group_path -name outputs -to [all_outputs]
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance slew} \
-  -format full_clock_expanded > [file join $build_dir reports eco_setup.rpt]
+  -format full_clock_expanded > [file join $build_dir reports eco_${eco_mode}_setup.rpt]
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout capacitance slew} \
-  -format full_clock_expanded > [file join $build_dir reports eco_hold.rpt]
+  -format full_clock_expanded > [file join $build_dir reports eco_${eco_mode}_hold.rpt]
 report_design_area

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join $flow_dir $level route_settings.tcl]
 
 set ::clock_tree_built 1
-open_stage 5_3_eco.odb -defer
+open_stage [expr {[info exists final_input] ? $final_input : "5_3_eco.odb"}] -defer
 
 # fill and decap in the gaps of the rows
 filler_placement $fill_cells

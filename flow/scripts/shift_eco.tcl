@@ -1,0 +1,2 @@
+set ::env(FLOW_ECO_MODE) shift
+source [file join [file dirname [info script]] eco.tcl]

@@ -88,6 +88,7 @@ derived from two layouts) are committed but not yet built. `signoff/pending` lis
 | no side overruns its share | none | 3 group-corners: `rst_n` -4.3 ps FF, `crd_*` -8.9 ps SS, -2.1 ps TT | R13 |
 | top power (before the ECO) | ECO'd top at most 181.9 mW | 181.8 mW | R13 |
 | hand-off model against sign-off | within 2 ps | views fixed (no port load); not rebuilt on a signed-off top | bbfd9a8 |
+| ECO of release 1.3, unchanged, on R13's top | SIGNOFF PASS | FAIL: hold -15.0 ps at FF on its new registers, their clock pin slew 114.1 ps (TT), port skew 59.35 ps; 58 cells added, 194 nets rerouted | R13 (layout 77913a9, sign-off 5a7989e) |
 
 ## Open items and known weaknesses
 
@@ -99,8 +100,8 @@ Each is given in full in the runs record, section Release notes, or sections R12
   SS in R10, not analysed.
 - Release 1.4: the top's side of a group moved by up to 30 ps between R10 and R13, twice the guard.
 - Release 1.4: the later spine clock costs the top about 450 hold buffers on the paths into the spine.
-- Release 1.4: the ECO of release 1.3 on R13's top ends at -15.0 ps of hold at FF by its own report, on the
-  context port's inputs, since its registers move the port budgets' reference register.
+- Release 1.4: the ECO of release 1.3, kept unchanged, repairs no hold and hangs its registers on a leaf by
+  rule; on R13's top that left -15.0 ps of hold and 114.1 ps of clock slew at its new registers.
 
 - The ECO's figures are from R10, run in R9's build folder; R11's clean rebuild holds them within 2%.
 - The ECO's lock check has only its files item; the `faults` check has no `[[fault]]` at any level.

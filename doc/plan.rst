@@ -1027,6 +1027,11 @@ sign-off at both levels and on the ECO'd top, with flat timing and the project's
 handoff`` writes the views of the slice and the ECO'd top for chip integration. The measured figures, each with the run and commit that made it, are kept in the README's
 table of targets, and the runs are recorded in runs/.
 
+Release 1.4 (section Port budgets) is not signed off yet. Its slice signs off with the new budgets (R12).
+Its first full top (R13) misses sign-off by -0.009 ps of shift hold at FF and 0.75 ps of port-register
+skew, and flat timing's share check fails on three group-corners. The fixes of both misses and budgets
+derived from R10 and R13 are in the scripts, not yet in a full layout.
+
 RTL freeze
 ----------
 

@@ -80,15 +80,15 @@ derived from two layouts) are committed but not yet built. `signoff/pending` lis
 | Release 1.4 target | Limit or goal | Measured | Run, commit |
 |---|---|---|---|
 | slice sign-off with the new budgets | SIGNOFF PASS | PASS, 28 passed | R12, 09e5ff8 and bbfd9a8 |
-| slice hold buffers on port inputs | at most 324 | 267 (total 971) | R12 |
-| slice cell area | at most 2,796.55 um2 | 2,774.75 um2 | R12 |
+| slice hold buffers on port inputs | at most 324 | 267 (total 971) | R12, 09e5ff8 and bbfd9a8 |
+| slice cell area | at most 2,796.55 um2 | 2,774.75 um2 | R12, 09e5ff8 and bbfd9a8 |
 | top sign-off | SIGNOFF PASS | FAIL: shift hold -0.009 ps at FF, port skew 59.55 ps | R13, 77913a9 |
-| top setup SS / hold FF (func) | slack >= 0 | +25.0 / +7.6 ps | R13 |
-| flat timing, every placement | no path fails | pass; boundary hold +20.8 ps at FF, +60.2 ps at SS | R13 |
-| no side overruns its share | none | 3 group-corners: `rst_n` -4.3 ps FF, `crd_*` -8.9 ps SS, -2.1 ps TT | R13 |
+| top setup SS / hold FF (func) | slack >= 0 | +25.0 / +7.6 ps | R13, 77913a9 |
+| flat timing, every placement | no path fails | pass; boundary hold +20.8 ps at FF, +60.2 ps at SS | R13, 77913a9 |
+| no side overruns its share | none | 3 group-corners: `rst_n` -4.3 ps FF, `crd_*` -8.9 ps SS, -2.1 ps TT | R13, 77913a9 |
 | hand-off model against sign-off | within 2 ps | views fixed (no port load); not rebuilt on a signed-off top | bbfd9a8 |
 | ECO of release 1.3, unchanged, on R13's top | SIGNOFF PASS | FAIL, 28 passed: hold -15.0 ps at FF on its new registers, their clock pin slew 114.1 ps (TT), port skew 59.35 ps | R13 (layout 77913a9, sign-off 5a7989e) |
-| ECO'd top: power; cells added, nets rerouted | at most 181.9 mW; 260, 330 | 181.8 mW; 58, 221 (goals pass) | R13 |
+| ECO'd top: power; cells added, nets rerouted | at most 181.9 mW; 260, 330 | 181.8 mW; 58, 221 (goals pass) | R13, 77913a9 |
 
 ## Open items and known weaknesses
 

@@ -69,9 +69,9 @@ The integration notes, section Make targets, describe every target. Documents ar
 ## Status
 
 Release 1.3 is signed off at both levels (R9) and with its ECO (R10); R11 rebuilt it from a clean checkout.
-Release 1.4 (issue 19: budgets true of the top) is under way and not signed off. Its slice signs off (R12,
-recorded): setup +34.1 ps at SS, hold +1.3 ps at FF, 971 hold buffers, 267 of them on port inputs (goal at
-most 324; R9: 649), cell area 2,774.75 um2 (goal at most 2,796.55). Its top (R13) misses sign-off by
+Release 1.4 (issue 19: budgets true of the top) is under way and not signed off. Its slice signs off (R12 at 09e5ff8, views
+bbfd9a8, recorded): setup +34.1 ps at SS, hold +1.3 ps at FF, 971 hold buffers, 267 of them on port inputs (goal at
+most 324; R9: 649), cell area 2,774.75 um2 (goal at most 2,796.55). Its top (R13 at 77913a9) misses sign-off by
 -0.009 ps of shift hold at FF and 59.55 ps of port-register skew against 58.8 ps; flat timing passes with
 +20.8 ps of boundary hold at FF (R10: +1.1), and the new share check fails on three groups. The fixes (a
 second hold repair in shift mode after routing, the port-register step of the top's tree, and budgets

@@ -830,7 +830,7 @@ which it installs if it is missing.
    * - ``make eco-source``, ``make eco-synth``, ``make eco-layout``
      - The ECO's patched copy of the RTL, bench and models in build/eco/src (the patches of eco/ applied to
        a copy), its synthesis by the top's configuration, and the ECO's layout stage on the routed top
-       (build/eco).
+       (build/eco/stage), followed by its timing repair (build/eco), which release 1.4 adds.
    * - ``make budgets``
      - The pin-group and port-budget tables of these notes from the last sign-off and flat timing.
    * - ``make picture-LEVEL``, ``make picture-eco``

@@ -1087,6 +1087,25 @@ its wires. The slice is not touched. The result (build/eco/final.odb, .v and .gd
 signoff/pluvialis_flr_eco.toml, which includes the top's locked limits. ``make signoff`` runs all of it
 after both levels, and ``make handoff`` delivers the ECO'd top.
 
+Release 1.4 keeps that stage as it is and follows it with a timing repair, eco/timing_repair.tcl. ``make
+eco-layout`` runs both: the stage writes build/eco/stage, and the repair writes the ECO'd top to build/eco.
+The stage clocks the new registers from the leaf that clocks the most status registers, and places them
+at the median of all status registers. The status registers lie in two groups about 80 um apart, and
+several leaves tie for the most of them (R13's top: three leaves with 9 each). So the leaf can stand in
+the other group from the new registers. On R13's top, ``clknet_leaf_170_clk_regs`` clocked registers
+that stood 76 to 92 um from its driver, with 114.1 ps of clock pin slew at TT (at most 60 ps) and hold
+at FF of -15.0 ps. The repair works in three steps:
+
+* It hangs each register whose clock pin lies farther from its leaf's driver than a leaf may span
+  (``clock_leaf_span``, 40 um) on the nearest leaf below the same clock gate or port.
+* It repairs hold with the flow's margin (12 ps), on the nets of the ECO's cells and of those registers
+  only, since every other path passes the base top's sign-off.
+* It places the new buffers with every other cell locked, and it routes the changed nets while every
+  other net keeps its wires.
+
+The stage fails if repair resizes or moves a cell of the base top. On a top where the stage picks a
+near leaf and meets hold, the repair changes nothing but the fill.
+
 The ECO has its own sign-off configuration with the same locked limits. It places new cells only, so
 the ports, the placement of every cell of release 1.2, the pins, their order, the outline and the power layers
 V7 to M9 are held to its database. The netlist, the logic, the clock tree (which gains 11 sinks) and

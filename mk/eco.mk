@@ -57,12 +57,30 @@ ECO_LAYOUT_INPUTS := eco/underflow_func.tcl flow/scripts/open.tcl flow/pluvialis
 $(ECO_BUILD)/stamps/layout.hash: build/pluvialis_flr/stamps/final.hash $(ECO_LAYOUT_INPUTS) FORCE
 	$(call content_stamp,build/pluvialis_flr/stamps/final.hash $(ECO_LAYOUT_INPUTS))
 
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/stamps/layout.hash build/pluvialis_flr/final.odb
+# The layout stage of release 1.3, unchanged, writes to a folder of its own.
+ECO_STAGE := $(ECO_BUILD)/stage
+$(ECO_STAGE)/final.odb: $(ECO_BUILD)/stamps/layout.hash build/pluvialis_flr/final.odb
+	@mkdir -p $(ECO_STAGE)/logs
+	set -o pipefail; set -a; . build/pluvialis_flr/flow.env; set +a; \
+	  FLOW_LEVEL=pluvialis_flr FLOW_BUILD=$(ECO_STAGE) FLOW_THREADS=$(ECO_THREADS) FLOW_DESIGN=pluvialis_flr \
+	  ECO_START=build/pluvialis_flr/final.odb \
+	  openroad -no_init -no_splash -exit eco/underflow_func.tcl 2>&1 | tee $(ECO_STAGE)/logs/underflow_func.log
+
+# The timing repair after it (release 1.4): the new registers' clock leaf and
+# hold. Its output is the ECO'd top. Its thread count is pinned as well.
+ECO_REPAIR_THREADS := 8
+ECO_REPAIR_INPUTS := eco/timing_repair.tcl flow/scripts/open.tcl flow/pluvialis_flr/settings.tcl \
+  flow/pluvialis_flr/route_settings.tcl $(wildcard constraints/pluvialis_flr.*.sdc)
+
+$(ECO_BUILD)/stamps/repair.hash: $(ECO_BUILD)/stamps/layout.hash $(ECO_REPAIR_INPUTS) FORCE
+	$(call content_stamp,$(ECO_BUILD)/stamps/layout.hash $(ECO_REPAIR_INPUTS))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/stamps/repair.hash $(ECO_STAGE)/final.odb build/pluvialis_flr/final.odb
 	@mkdir -p $(ECO_BUILD)/logs
 	set -o pipefail; set -a; . build/pluvialis_flr/flow.env; set +a; \
-	  FLOW_LEVEL=pluvialis_flr FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS) FLOW_DESIGN=pluvialis_flr \
-	  ECO_START=build/pluvialis_flr/final.odb \
-	  openroad -no_init -no_splash -exit eco/underflow_func.tcl 2>&1 | tee $(ECO_BUILD)/logs/underflow_func.log
+	  FLOW_LEVEL=pluvialis_flr FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_REPAIR_THREADS) FLOW_DESIGN=pluvialis_flr \
+	  ECO_START=$(ECO_STAGE)/final.odb ECO_SPEF=$(ECO_STAGE)/final.spef ECO_BASE=build/pluvialis_flr/final.odb \
+	  openroad -no_init -no_splash -exit eco/timing_repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/timing_repair.log
 
 $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
 

@@ -207,3 +207,29 @@ dict for {index members} $chains {
   }
   puts "scan chain $index: [llength $members] flops"
 }
+
+# The scan enable pins hang on the scan_en port's net since the scan flops
+# were swapped in, and port buffering leaves that port without a buffer, so
+# only the fanout and hold buffers of repair stood between the port and the
+# flops. In release 1.4's first full run the slice's repair left scan enable
+# pins on the port's net, and sign-off's electrical check failed. Every load
+# that is not a buffer moves behind a port buffer here.
+set scan_enable_port [$block findBTerm scan_en]
+set scan_enable_net [$scan_enable_port getNet]
+set scan_enable_loads {}
+foreach iterm [$scan_enable_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    lappend scan_enable_loads $iterm
+  }
+}
+if {[llength $scan_enable_loads]} {
+  set buffer [port_buffer $scan_enable_port scan_en_buffer]
+  [$buffer findITerm A] connect $scan_enable_net
+  set net [odb::dbNet_create $block scan_en_buffered]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $scan_enable_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "scan enable: [llength $scan_enable_loads] loads behind the port buffer"

@@ -746,6 +746,12 @@ In shift mode the functional pins keep their hold budgets and have half of the t
 slice's sign-off configuration holds each group to its budget. The budgets hold in all four placements,
 mirrored or not, because each comes from the worst placement of the one netlist.
 
+R14, the first layout of both levels with the budgets marked "next" in the table, meets them: flat timing's
+share check finds no group, placement, mode or corner where either side overruns its share. The
+thinnest shares are ``scan_in*`` setup at SS (slice side +23.1 ps, top side +25.0 ps, ``u_slice1``) and
+``req_*`` hold at FF (slice side +16.1 ps, top side +7.8 ps, ``u_slice1``); the worst hold across a
+boundary is +41.8 ps at FF (R10: +1.1 ps). The runs record, section R14, has the table per group.
+
 Scan
 ====
 
@@ -1027,10 +1033,12 @@ sign-off at both levels and on the ECO'd top, with flat timing and the project's
 handoff`` writes the views of the slice and the ECO'd top for chip integration. The measured figures, each with the run and commit that made it, are kept in the README's
 table of targets, and the runs are recorded in runs/.
 
-Release 1.4 (section Port budgets) is not signed off yet. Its slice signs off with the new budgets (R12).
-Its first full top (R13) misses sign-off by -0.009 ps of shift hold at FF and 0.75 ps of port-register
-skew, and flat timing's share check fails on three group-corners. The fixes of both misses and budgets
-derived from R10 and R13 are in the scripts, not yet in a full layout.
+Release 1.4 (section Port budgets) is not signed off yet. R14 rebuilt both levels and the ECO from a
+clean checkout with the budgets derived from R10 and R13. Flat timing passes at every corner in both modes,
+and no side overruns its share. The top passes every check of its own, including R13's two misses.
+But the slice failed sign-off's port buffer item on ``scan_en``, and so the top failed its ``levels``
+item. The flow now buffers that port at scan stitching, and the slice signs off with it (R15). No top has
+been built on that slice yet.
 
 RTL freeze
 ----------

@@ -69,26 +69,33 @@ The integration notes, section Make targets, describe every target. Documents ar
 ## Status
 
 Release 1.3 is signed off at both levels (R9) and with its ECO (R10); R11 rebuilt it from a clean checkout.
-Release 1.4 (issue 19: budgets true of the top) is under way and not signed off. Its slice signs off (R12 at 09e5ff8, views
-bbfd9a8, recorded): setup +34.1 ps at SS, hold +1.3 ps at FF, 971 hold buffers, 267 of them on port inputs (goal at
-most 324; R9: 649), cell area 2,774.75 um2 (goal at most 2,796.55). Its top (R13 at 77913a9) misses sign-off by
--0.009 ps of shift hold at FF and 59.55 ps of port-register skew against 58.8 ps; flat timing passes with
-+20.8 ps of boundary hold at FF (R10: +1.1), and the new share check fails on three groups. The fixes (a
-second hold repair in shift mode after routing, the port-register step of the top's tree, and budgets
-derived from two layouts) are committed but not yet built. `signoff/pending` lists the misses.
+Release 1.4 (issue 19: budgets true of the top) is not signed off. R14 rebuilt it from a clean checkout
+(8c226a9; the ECO's repair stage from b6e6ff0). Its slice meets timing and both goals, but fails sign-off's
+port buffer item on `scan_en`, so the top and the ECO'd top fail their `levels` item. Every other check of
+the top passes, including both of R13's misses (shift hold +8.1 ps at FF, port-register skew 37.3 ps). Flat
+timing passes at every corner and mode, and no side overruns its share. The fix, a port buffer on `scan_en`
+(2da2c14), signs off in R15, which built the slice alone; no top has been built on that slice yet.
+The ECO of release 1.3, with its layout stage unchanged and a new timing repair after it, fails only
+`levels` on R14's top, and its goals pass. R14 mended every row that `signoff/pending` held, so it is
+removed; the slice's one miss is mended in the flow (R15).
 
 | Release 1.4 target | Limit or goal | Measured | Run, commit |
 |---|---|---|---|
-| slice sign-off with the new budgets | SIGNOFF PASS | PASS, 28 passed | R12, 09e5ff8 and bbfd9a8 |
-| slice hold buffers on port inputs | at most 324 | 267 (total 971) | R12, 09e5ff8 and bbfd9a8 |
-| slice cell area | at most 2,796.55 um2 | 2,774.75 um2 | R12, 09e5ff8 and bbfd9a8 |
-| top sign-off | SIGNOFF PASS | FAIL: shift hold -0.009 ps at FF, port skew 59.55 ps | R13, 77913a9 |
-| top setup SS / hold FF (func) | slack >= 0 | +25.0 / +7.6 ps | R13, 77913a9 |
-| flat timing, every placement | no path fails | pass; boundary hold +20.8 ps at FF, +60.2 ps at SS | R13, 77913a9 |
-| no side overruns its share | none | 3 group-corners: `rst_n` -4.3 ps FF, `crd_*` -8.9 ps SS, -2.1 ps TT | R13, 77913a9 |
-| hand-off model against sign-off | within 2 ps | views fixed (no port load); not rebuilt on a signed-off top | bbfd9a8 |
-| ECO of release 1.3, unchanged, on R13's top | SIGNOFF PASS | FAIL, 28 passed: hold -15.0 ps at FF on its new registers, their clock pin slew 114.1 ps (TT), port skew 59.35 ps | R13 (layout 77913a9, sign-off 5a7989e) |
-| ECO'd top: power; cells added, nets rerouted | at most 181.9 mW; 260, 330 | 181.8 mW; 58, 221 (goals pass) | R13, 77913a9 |
+| slice sign-off with the new budgets | SIGNOFF PASS | FAIL, 27 passed: `scan_en` meets logic with no port buffer | R14, 8c226a9 |
+| the same with a port buffer on `scan_en` | SIGNOFF PASS | PASS, 29 passed | R15, 2da2c14 |
+| slice hold buffers on port inputs | at most 324 | 272 of 947 (R15: 251 of 925) | R14, 8c226a9; R15, 2da2c14 |
+| slice cell area | at most 2,796.55 um2 | 2,774.56 um2 (R15: 2,739.33) | R14, 8c226a9; R15, 2da2c14 |
+| slice setup SS / hold FF | slack >= 0 | +14.8 / +9.2 ps (R15: +18.3 / +12.5) | R14, 8c226a9; R15, 2da2c14 |
+| top sign-off | SIGNOFF PASS | FAIL, 26 passed: `levels` (the slice's sign-off), and two pending rows that no longer describe a miss | R14, 8c226a9 |
+| top setup SS / hold FF, func and shift | slack >= 0 | +17.4 / +8.1 ps; shift setup +359.7 ps | R14, 8c226a9 |
+| port-register skew, top | at most 58.8 ps | 37.3 ps at SS | R14, 8c226a9 |
+| flat timing, every placement | no path fails | pass at SS, TT, FF in both modes; boundary hold +41.8 ps at FF | R14, 8c226a9 |
+| no side overruns its share | none | none, in both modes at SS, TT and FF | R14, 8c226a9 |
+| SLVT, IR drop, power of the top | 25%, 2%, estimate | 5.0%, 1.25%, 181.7 mW | R14, 8c226a9 |
+| ECO'd top sign-off (stage of release 1.3 and the new repair) | SIGNOFF PASS | FAIL, 29 passed: `levels` (the slice's sign-off) only | R14, b6e6ff0 |
+| ECO'd top setup SS / hold FF, func and shift | slack >= 0 | +23.0 / +8.2 ps | R14, b6e6ff0 |
+| ECO'd top: power; cells added, nets rerouted | at most 181.9 mW; 260, 330 | 181.72 mW; 58, 196 | R14, b6e6ff0 |
+| hand-off model against sign-off | within 2 ps | views fixed (no port load); `make handoff` not run on R14 | bbfd9a8 |
 
 ## Open items and known weaknesses
 
@@ -99,9 +106,15 @@ Each is given in full in the runs record, section Release notes, or sections R12
   pin slacks that it reads were up to 58 ps kinder than the worst path on three output groups' setup at
   SS in R10, not analysed.
 - Release 1.4: the top's side of a group moved by up to 30 ps between R10 and R13, twice the guard.
-- Release 1.4: the later spine clock costs the top about 450 hold buffers on the paths into the spine.
-- Release 1.4: the ECO of release 1.3, kept unchanged, repairs no hold and hangs its registers on a leaf by
-  rule; on R13's top that left -15.0 ps of hold and 114.1 ps of clock slew at its new registers.
+- Release 1.4: the later spine clock costs the top hold buffers between registers: 1,294 in R14 against 182
+  in R10 (3,570 hold buffers in all, R10: 2,540).
+- Release 1.4: the ECO's layout stage of release 1.3 hangs its registers on the leaf with the most status
+  registers, which can stand in the other of their two groups (R13's top: -15.0 ps of hold, 114.1 ps of
+  clock slew). Its new timing repair stage, tried on R13's ECO'd top, rehung its 11
+  registers on leaves 1 to 6 um away; on R14's top the stage picked a near leaf and the repair changed nothing.
+- Release 1.4: R14's slice left scan enable pins on the `scan_en` port's net; the port buffer that mends it
+  (2da2c14) is signed off on the slice alone (R15), not yet under a top.
+- Release 1.4: `make handoff` and the view check's 2 ps tolerance have not run on a release 1.4 layout.
 
 - The ECO's figures are from R10, run in R9's build folder; R11's clean rebuild holds them within 2%.
 - The ECO's lock check has only its files item; the `faults` check has no `[[fault]]` at any level.
@@ -125,7 +138,9 @@ Each is given in full in the runs record, section Release notes, or sections R12
 
 ## Releases
 
-- release 1.4 (not tagged): in progress, see Status; the runs record, sections R12 and R13.
+- release 1.4 (not tagged): not signed off. R14: `ctx_slice` SIGNOFF FAIL (port buffer on `scan_en`,
+  mended in the flow; R15 PASS); `pluvialis_flr` SIGNOFF FAIL on `levels` (the slice's sign-off) and two
+  pending rows that it had mended; `pluvialis_flr_eco` SIGNOFF FAIL on `levels` alone. The runs record, sections R12 to R15, and its Release notes.
 
 - `release-1.3` (3924e20, inputs of 339dddd): R9's slice and R10's top with `UNDERFLOW_FUNC` at 0x054.
   SIGNOFF PASS for both levels (R9) and the ECO'd top (R10), also with `--release`; R11 passed. The runs

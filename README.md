@@ -99,13 +99,14 @@ removed; the slice's one miss is mended in the flow (R15).
 
 ## Open items and known weaknesses
 
-Each is given in full in the runs record, section Release notes, or sections R12 and R13.
+Each is given in full in the runs record, section Release notes, or sections R12 to R15.
 
 - Release 1.4: the share check takes the slice side from the slice's own sign-off where it lists the pin,
   and elsewhere estimates it at the slice's first cell, so the wire inside the slice falls to the top; the
   pin slacks that it reads were up to 58 ps kinder than the worst path on three output groups' setup at
   SS in R10, not analysed.
-- Release 1.4: the top's side of a group moved by up to 30 ps between R10 and R13, twice the guard.
+- Release 1.4: the top's side of a group moved by up to 30 ps between R10 and R13, twice the guard; R14
+  held every share, the thinnest at +7.8 ps (`req_*` hold at FF, top side).
 - Release 1.4: the later spine clock costs the top hold buffers between registers: 1,294 in R14 against 182
   in R10 (3,570 hold buffers in all, R10: 2,540).
 - Release 1.4: the ECO's layout stage of release 1.3 hangs its registers on the leaf with the most status
@@ -115,20 +116,19 @@ Each is given in full in the runs record, section Release notes, or sections R12
 - Release 1.4: R14's slice left scan enable pins on the `scan_en` port's net; the port buffer that mends it
   (2da2c14) is signed off on the slice alone (R15), not yet under a top.
 - Release 1.4: `make handoff` and the view check's 2 ps tolerance have not run on a release 1.4 layout.
+- Release 1.4: the ECO's repair stage reroutes 2 nets even when it changes nothing (kept wires that end on
+  their own pins), about 30 minutes of detailed routing in R14.
 
 - The ECO's figures are from R10, run in R9's build folder; R11's clean rebuild holds them within 2%.
 - The ECO's lock check has only its files item; the `faults` check has no `[[fault]]` at any level.
 - Sign-off counts 207 rerouted ECO nets, the stage 197; the other 10 were not identified.
-- Release 1.3: flat hold at FF is +1.1 ps (`u_slice0` `rsp_*`) and +1.8 ps (`u_slice1` `crd_*`): the slice's
-  outputs were launched too near the top's late capture registers, which release 1.4's budgets and tree
-  targets address (R13: +20.8 ps); `scan_en` hold is +5.0 ps; port-register skew 52.8 ps against 58.8 ps.
+- Release 1.3: flat hold at FF is +1.1 ps (`u_slice0` `rsp_*`) and +1.8 ps (`u_slice1` `crd_*`); release
+  1.4's budgets and tree targets take it to +41.8 ps (R14).
 - The tree hook knows the buffers it moves by their repair names (`wire*`, `max_length*`).
 - The top's repair after routing routes every net globally again (`eco_route_all`), because of GRT-0703.
-- Release 1.3's hand-off reads the top's hold at +17.0 and +7.1 ps against +24.3 and +10.2 ps: the flow's
-  slice views carried a 5 fF port load in every output arc (fixed for release 1.4); both models remain
-  about 10 ps (SS) and 6 ps (FF) kinder than flat timing on slice outputs.
-- Slice register arrivals differ by 10.5 ps at FF and 18.0 ps at SS; top skew is 123.8 ps at SS.
-- The slice's fill is 64.1% with 1,306 hold buffers; the rise on memory pins since R6 was not isolated.
+- Release 1.3's hand-off read the top's hold 7 and 3 ps below sign-off's (a 5 fF port load in the slice's
+  views, removed for release 1.4); both models stay about 10 ps (SS) and 6 ps (FF) kinder than flat timing
+  on slice outputs.
 - Stages that defer port budgets read the constraints twice, without effect on the result.
 - Mutants: 28 of 30 and 19 of 20 caught at each level and on the ECO's copy; survivors slice 11, 13, 90 and
   top 13, 26, 96, with top 96 reasoned, not proved.

@@ -95,7 +95,7 @@ removed; the slice's one miss is mended in the flow (R15).
 | ECO'd top sign-off (stage of release 1.3 and the new repair) | SIGNOFF PASS | FAIL, 29 passed: `levels` (the slice's sign-off) only | R14, b6e6ff0 |
 | ECO'd top setup SS / hold FF, func and shift | slack >= 0 | +23.0 / +8.2 ps | R14, b6e6ff0 |
 | ECO'd top: power; cells added, nets rerouted | at most 181.9 mW; 260, 330 | 181.72 mW; 58, 196 | R14, b6e6ff0 |
-| hand-off model against sign-off | within 2 ps | views fixed (no port load); `make handoff` not run on R14 | bbfd9a8 |
+| hand-off model against sign-off | within 2 ps | read-back equals sign-off within 0.01 ps at every mode and corner, both levels (`make handoff`, view check pass) | R14, b6e6ff0 |
 
 ## Open items and known weaknesses
 
@@ -115,7 +115,6 @@ Each is given in full in the runs record, section Release notes, or sections R12
   registers on leaves 1 to 6 um away; on R14's top the stage picked a near leaf and the repair changed nothing.
 - Release 1.4: R14's slice left scan enable pins on the `scan_en` port's net; the port buffer that mends it
   (2da2c14) is signed off on the slice alone (R15), not yet under a top.
-- Release 1.4: `make handoff` and the view check's 2 ps tolerance have not run on a release 1.4 layout.
 - Release 1.4: the ECO's repair stage reroutes 2 nets even when it changes nothing (kept wires that end on
   their own pins), about 30 minutes of detailed routing in R14.
 

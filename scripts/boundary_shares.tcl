@@ -5,19 +5,12 @@
 # (its port delays, their reference register and the uncertainty), and fails
 # where either side overruns its share on any pin.
 #
-# The slice side is the slice's own sign-off slack of the pin wherever its
-# facts give one: every output, and an input whose endpoint's worst path starts
-# there. Elsewhere it is estimated at the slice's edge (the load inside the
-# slice on the boundary net), against a reference arrival made of the flat
-# arrival at the slice's clock pin, of the kind that the slice's capturing
-# register sees there, and the reference register's latency inside the slice,
-# of the kind that the slice's sign-off takes for a port delay (late on a max
-# path, early on a min one):
-#   setup: top = ref + max_delay - arrival_max(edge)
-#   hold:  top = arrival_min(edge) - (ref + min_delay)
-# The top side is the flat slack less the slice side, so the top's tree, its
-# variation and every difference between the slice in place and the slice
-# alone fall to the top.
+# The slice side is the slice's own sign-off slack of the pin: every output,
+# and an input whose endpoint's worst path starts there. A timed pin without
+# one fails, since an estimate at the slice's edge was found up to 90 ps off
+# either way (the runs record, section R16). The top side is the flat slack
+# less the slice side, so the top's tree, its variation and every difference
+# between the slice in place and the slice alone fall to the top.
 #
 # Needs: slices, mode, corner, FLAT_SLICE, FLAT_SHARES (report path) and the
 # procedure failure. Returns one dict a placement, group and check.
@@ -262,28 +255,13 @@ proc ::shares::run {slices mode corner slice_dir report_path} {
             continue
           }
           set ref [dict get $reference_of $direction,$side]
-          set signed_off [expr {[dict exists $own_slack $port $side] ? [dict get $own_slack $port $side] : ""}]
-          if {$direction eq "input"} {
-            if {$side eq "max"} {
-              set top [expr {$ref + $budget - $arrival}]
-            } else {
-              set top [expr {$arrival - ($ref + $budget)}]
-            }
-            set own [expr {$flat - $top}]
-          } else {
-            if {$side eq "max"} {
-              set own [expr {$ref + $period - [dict get $uncertainty setup] - $budget - $arrival}]
-            } else {
-              set own [expr {$arrival - ($ref - $budget + [dict get $uncertainty hold])}]
-            }
-            set top [expr {$flat - $own}]
+          if {![dict exists $own_slack $port $side]} {
+            ::failure "$slice/$port $check: the slice's sign-off gives no slack of the pin, so its share is undecided"
+            continue
           }
-          # where the slice's own sign-off gives the pin's slack, that is the slice side
-          if {$signed_off ne ""} {
-            set own $signed_off
-            set top [expr {$flat - $own}]
-            incr from_signoff
-          }
+          set own [dict get $own_slack $port $side]
+          set top [expr {$flat - $own}]
+          incr from_signoff
           incr counted
           puts $pin_report [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $slice $port $check $flat $own $top]
           if {$worst_flat eq "" || $flat < $worst_flat} { set worst_flat $flat }

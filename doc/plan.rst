@@ -752,6 +752,17 @@ thinnest shares are ``scan_in*`` setup at SS (slice side +23.1 ps, top side +25.
 ``req_*`` hold at FF (slice side +16.1 ps, top side +7.8 ps, ``u_slice1``); the worst hold across a
 boundary is +41.8 ps at FF (R10: +1.1 ps). The runs record, section R14, has the table per group.
 
+R16, the next layout from a clean checkout, misses one share: the top side of ``req_*`` hold at
+``u_slice0`` is -12.0 ps at FF and -0.4 ps at TT (R14: +17.3 ps at FF), on 17 of its 159 pins, while flat
+timing passes (+12.2 ps). The top's tree clocked that slice's clock pin 15.5 ps later at FF than in R14
+and 11 to 24 ps later than the other three, so the guard of 15 ps did not cover the move, and the top's
+hold repair, which times the slice by its real hold requirement, saw nothing to repair. The budget is
+not the fault; the top's flow does not hold its own side of it. The fix planned for the next layout is to
+let the top's flow repair against the budget: the views that the flow times the slice with carry each
+input's hold check raised by the slice's own margin over its budget (the pin's slack in the slice's
+sign-off), while sign-off and the hand-off keep the real views. Balancing the four slices' clock pins to
+each other would narrow the spread but not bound it. The runs record, section R16, has the paths.
+
 Scan
 ====
 
@@ -1033,12 +1044,10 @@ sign-off at both levels and on the ECO'd top, with flat timing and the project's
 handoff`` writes the views of the slice and the ECO'd top for chip integration. The measured figures, each with the run and commit that made it, are kept in the README's
 table of targets, and the runs are recorded in runs/.
 
-Release 1.4 (section Port budgets) is not signed off yet. R14 rebuilt both levels and the ECO from a
-clean checkout with the budgets derived from R10 and R13. Flat timing passes at every corner in both modes,
-and no side overruns its share. The top passes every check of its own, including R13's two misses.
-But the slice failed sign-off's port buffer item on ``scan_en``, and so the top failed its ``levels``
-item. The flow now buffers that port at scan stitching, and the slice signs off with it (R15). No top has
-been built on that slice yet.
+Release 1.4 (section Port budgets) is not finished. R16 rebuilt both levels and the ECO from a clean
+checkout, and the slice, the top and the ECO'd top give SIGNOFF PASS; flat timing passes on every path and
+the own checks pass. The share check fails on one group, the top side of ``req_*`` hold at ``u_slice0``
+(section Port budgets), so the release's goal that no side overruns its share is not met.
 
 RTL freeze
 ----------

@@ -757,11 +757,16 @@ R16, the next layout from a clean checkout, misses one share: the top side of ``
 timing passes (+12.2 ps). The top's tree clocked that slice's clock pin 15.5 ps later at FF than in R14
 and 11 to 24 ps later than the other three, so the guard of 15 ps did not cover the move, and the top's
 hold repair, which times the slice by its real hold requirement, saw nothing to repair. The budget is
-not the fault; the top's flow does not hold its own side of it. The fix planned for the next layout is to
-let the top's flow repair against the budget: the views that the flow times the slice with carry each
-input's hold check raised by the slice's own margin over its budget (the pin's slack in the slice's
-sign-off), while sign-off and the hand-off keep the real views. Balancing the four slices' clock pins to
-each other would narrow the spread but not bound it. The runs record, section R16, has the paths.
+not the fault; the top's flow does not hold its own side of it. So the top's flow now times the slice by
+a budget copy of each corner's view, written beside the real one: each input's setup and hold checks
+grow by the pin's slack against its budget, and each output arc, which serves both checks, moves later
+by the setup slack at the slow corner and earlier by the hold slack at the fast one, the corners at
+which the flow repairs setup and hold. The slacks are read as the slice's sign-off reads them, port
+drivers and loads included (on R16's slice, ``req_data[93]``'s hold check grows by 25.63 ps, its
+sign-off slack). The top's repair then closes the top side of every share, whatever its tree does;
+sign-off and the hand-off keep the real views, and the share check stays the judge. Balancing the four
+slices' clock pins to each other would narrow the spread but not bound it. No layout has been built
+with the budget views yet; the runs record, section R16, has the paths and a trial on R16's top.
 
 Scan
 ====

@@ -37,7 +37,7 @@ figures stand. Corners, paths and the runs before are in the runs record, sectio
 | slice hold buffers on port inputs (release 1.4) | at most 324 (R9: 649) | 251 of 925 |
 | slice cell area (release 1.4) | at most 2,796.55 um2 | 2,739.33 um2 |
 | ECO of release 1.3: cells added, nets rerouted | at most 260, 330 | 58, 216 (none removed, resized or moved) |
-| hand-off views against sign-off | within 2 ps | within 0.01 ps at every mode and corner (R14, b6e6ff0; not yet run on R16) |
+| hand-off views against sign-off | within 2 ps | within 0.01 ps at every mode and corner, both levels; view check pass (`make handoff`) |
 | cells (estimates 12,500 and 31,000) | estimate | 12,374 / 31,265 synthesized; 14,242 / 36,380 / 36,438 final |
 
 ## Build and test

@@ -765,8 +765,9 @@ which the flow repairs setup and hold. The slacks are read as the slice's sign-o
 drivers and loads included (on R16's slice, ``req_data[93]``'s hold check grows by 25.63 ps, its
 sign-off slack). The top's repair then closes the top side of every share, whatever its tree does;
 sign-off and the hand-off keep the real views, and the share check stays the judge. Balancing the four
-slices' clock pins to each other would narrow the spread but not bound it. No layout has been built
-with the budget views yet; the runs record, section R16, has the paths and a trial on R16's top.
+slices' clock pins to each other would narrow the spread but not bound it. A top with the budget views
+has reached global route only, in a trial; the runs record, section R16, has the paths, that trial and
+one on R16's routed top.
 
 Scan
 ====

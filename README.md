@@ -72,8 +72,8 @@ Each is given in full in the runs record, sections R12 to R16 and Release notes.
 
 - Release 1.4's share goal is missed in R16 (above). The top side of a group moves by up to 30 ps from
   run to run, twice the guard. Since 7c2e0fa the top's flow repairs against budget copies of the slice's
-  views (the plan, section Port budgets); no layout has been built with them, so the flow at the head of
-  main differs from R16's.
+  views (the plan, section Port budgets); a trial top with them reached global route only (hold +11.1 ps,
+  setup -2.5 ps on a DMA input), so the flow at the head of main differs from R16's and is unproven.
 - The share check takes an input's slice side from the slice's sign-off, which gives the worst path of
   each endpoint: an input whose endpoints all have a worse path from elsewhere would read kinder than its
   own worst path. It equalled the slice alone's worst path on every pin in R14 and R16; a timed pin

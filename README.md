@@ -62,9 +62,10 @@ Release 1.4 (issue 19: slice budgets that bound flat timing) is not finished. R1
 from a clean checkout, gives SIGNOFF PASS for `ctx_slice`, `pluvialis_flr` and the ECO'd top, and flat
 timing passes on every path, but the share check fails on one group: 17 `req_data` pins of `u_slice0`
 leave the top side 0.2 to 12.0 ps short of its hold share at FF. The top's tree clocked that slice's pin
-15.5 ps later at FF than in R14, more than the budgets' guard, and the top's hold repair closes against
-the slice's real hold requirement rather than its budget (the runs record, section R16). Release 1.3
-(R9, R10) stays the last tagged release.
+15.5 ps later at FF than in R14, more than the budgets' guard, and the top's hold repair closed against
+the slice's real hold requirement rather than its budget (the runs record, section R16). The miss stands
+in signoff/pending. The flow at this commit repairs against budget copies of the slice's views
+(7c2e0fa), which a trial took to global route only. Release 1.3 (R9, R10) stays the last tagged release.
 
 ## Open items and known weaknesses
 

@@ -265,7 +265,14 @@ def read_back(sdc, views, build, level, parts, corner):
         if line.split()[:1] == ["source"]:
             found.append(f"{sdc}:{number}: sources {line.split()[1]}, which the reader does not have")
     libraries = [path for path in flow_libraries(build, level, corner)
-                 if not any(Path(path).name == f"{part}_{corner}.lib" for part in parts)]
+                 if not any(re.fullmatch(rf"{part}_{corner}(_budget_max|_budget)?\.lib", Path(path).name)
+                            for part in parts)]
+    flow_views = [path for path in flow_libraries(build, level, corner)
+                  if any(re.fullmatch(rf"{part}_{corner}(_budget_max|_budget)?\.lib", Path(path).name)
+                         for part in parts)]
+    if len(flow_views) != len(parts):
+        found.append(f"{build / level / 'flow.env'}: {len(flow_views)} views of {' '.join(parts)} at {corner}"
+                     f" to replace by the hand-off views, not {len(parts)}")
     libraries += [str(views / part / f"{part}_{corner}.lib") for part in parts]
     environment = {"CHECK_LEVEL": level, "CHECK_LIBS": " ".join(libraries), "CHECK_SDC": str(sdc),
                    "CHECK_NETLIST": str(views / level / f"{level}.v"),

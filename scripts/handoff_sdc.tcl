@@ -2,12 +2,17 @@ source [file join [file dirname [info script]] .. flow scripts open.tcl]
 set corner $::env(FLOW_CORNERS)
 set flow_sdc $::env(HANDOFF_SOURCES)
 
-# the top reads the slice's hand-off view of the same corner
+# the top reads the slice's hand-off view of the same corner, in place of
+# the view or the budget copies that its flow reads
 if {[info exists ::env(HANDOFF_SLICE_LIB)]} {
   set libs [string toupper $corner]_LIBS
   set ::env($libs) [lmap file $::env($libs) {
-    expr {[file tail $file] eq "ctx_slice_$corner.lib" ? $::env(HANDOFF_SLICE_LIB) : $file}
+    expr {[regexp "^ctx_slice_${corner}(_budget_max|_budget)?\\.lib\$" [file tail $file]]
+          ? $::env(HANDOFF_SLICE_LIB) : $file}
   }]
+  if {$::env(HANDOFF_SLICE_LIB) ni $::env($libs)} {
+    error "no view of the slice in $libs to replace by the hand-off view"
+  }
 }
 
 # constraints as the flow reads them, port budgets after the parasitics

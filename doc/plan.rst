@@ -758,16 +758,27 @@ timing passes (+12.2 ps). The top's tree clocked that slice's clock pin 15.5 ps 
 and 11 to 24 ps later than the other three, so the guard of 15 ps did not cover the move, and the top's
 hold repair, which times the slice by its real hold requirement, saw nothing to repair. The budget is
 not the fault; the top's flow does not hold its own side of it. So the top's flow now times the slice by
-a budget copy of each corner's view, written beside the real one: each input's setup and hold checks
-grow by the pin's slack against its budget, and each output arc, which serves both checks, moves later
-by the setup slack at the slow corner and earlier by the hold slack at the fast one, the corners at
-which the flow repairs setup and hold. The slacks are read as the slice's sign-off reads them, port
-drivers and loads included (on R16's slice, ``req_data[93]``'s hold check grows by 25.63 ps, its
-sign-off slack). The top's repair then closes the top side of every share, whatever its tree does;
+budget copies of each corner's view, written beside the real one, in which each input's setup and hold
+checks grow by the pin's slack against its budget. The slacks are read as the slice's sign-off reads
+them, port drivers and loads included (on R16's slice, ``req_data[93]``'s hold check grows by 25.63 ps,
+its sign-off slack). The top's repair then closes the top side of every share, whatever its tree does;
 sign-off and the hand-off keep the real views, and the share check stays the judge. Balancing the four
-slices' clock pins to each other would narrow the spread but not bound it. A top with the budget views
-has reached global route only, in a trial; the runs record, section R16, has the paths, that trial and
-one on R16's routed top.
+slices' clock pins to each other would narrow the spread but not bound it.
+
+An output's clock to output arc serves both the top's setup and its hold, so one copy a corner can
+budget only one of them. R17's top, whose flow had one copy a corner (outputs later by their setup slack
+at the slow corner, earlier by their hold slack at the fast one), met every share at FF but overran the
+top side of ``rsp_*`` hold at ``u_slice1`` at SS by 8.5 ps: the slow copy read that hold 452 ps kinder
+than the budget. Each corner now has two copies, read as a pair: the max copy times the late paths and
+the min copy the early ones. The arcs are also set by the slice's own timing of each output rather than
+moved from the view's: the view's arcs differ from the slice's timing of the same outputs by -41 to +20 ps
+at SS at no load (R17's slice), and the top derates them as cells, so a copy moved by the slack alone read
+the top side of ``u_slice1`` ``rsp_data[22]`` hold at SS 20 ps kinder than the share check. In each copy an
+output's table is set so that, at no load and after the top's early or late cell derate, it gives the
+slice's own early arrival less the hold slack (min copy) or late arrival plus the setup slack (max copy).
+On R17's routed top, with no layout change, the flow then reads that pin's hold at SS at -8.2 ps against
+the share check's -8.5 ps, its setup at SS at 410.0 ps against 410.0 ps, and its hold at FF at 35.2 ps
+against 33.8 ps. The runs record, sections R16 and R17, has the paths and the trials.
 
 Scan
 ====

@@ -142,7 +142,7 @@ $(call chain_rules,ctx_slice)
 # slice; CI, which stops at placement, takes them from the placed slice.
 SLICE_VIEW_STAGE ?= final
 SLICE_VIEWS := build/ctx_slice/views/ctx_slice.lef \
-  $(foreach corner,slow typical fast,build/ctx_slice/views/ctx_slice_$(corner).lib build/ctx_slice/views/ctx_slice_$(corner)_budget.lib)
+  $(foreach corner,slow typical fast,build/ctx_slice/views/ctx_slice_$(corner).lib build/ctx_slice/views/ctx_slice_$(corner)_budget_max.lib build/ctx_slice/views/ctx_slice_$(corner)_budget_min.lib)
 
 build/ctx_slice/stamps/views.hash: build/ctx_slice/stamps/$(SLICE_VIEW_STAGE).hash flow/scripts/views.tcl FORCE
 	$(call content_stamp,build/ctx_slice/stamps/$(SLICE_VIEW_STAGE).hash flow/scripts/views.tcl,$(SLICE_VIEW_STAGE))
@@ -157,10 +157,11 @@ $(filter %.lib,$(SLICE_VIEWS)): build/ctx_slice/views/ctx_slice.lef
 views-ctx_slice: $(SLICE_VIEWS)
 .PHONY: views-ctx_slice
 
-# top, with the slice from the budget copy of its views (flow/scripts/views.tcl);
+# top, with the slice from the budget copies of its views (flow/scripts/views.tcl),
+# the max copy named and the min copy read with it (flow/pluvialis_flr/settings.tcl);
 # each corner reads its own slice view
 ENV_EDIT_pluvialis_flr = -e 's| [^ ]*/ctx_slice_slow.lib||' \
-  -e 's@^\(\(SLOW\|TYPICAL\|FAST\)_LIBS\)="\(.*\)"$$@\1="\3 $(CURDIR)/build/ctx_slice/views/ctx_slice_\L\2\E_budget.lib"@'
+  -e 's@^\(\(SLOW\|TYPICAL\|FAST\)_LIBS\)="\(.*\)"$$@\1="\3 $(CURDIR)/build/ctx_slice/views/ctx_slice_\L\2\E_budget_max.lib"@'
 SYNTH_INPUTS_pluvialis_flr = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
   constraints/pluvialis_flr.func.sdc build/ctx_slice/views/ctx_slice.lef
 STEP_INPUTS_pluvialis_flr = flow/scripts/open.tcl flow/pluvialis_flr/settings.tcl flow/scripts/scan_swap.tcl \

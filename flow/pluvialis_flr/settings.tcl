@@ -36,3 +36,22 @@ set place_density 0.65
 # blockages: routed, they reached 433 ps where the repair stage had taken
 # them for 320 or less, and up to 65% over the placement estimate (R6).
 set design_margins {-slew_margin 30 -cap_margin 20}
+
+# The slice's budget views come in pairs, one for each corner
+# (flow/scripts/views.tcl): the max copy, whose outputs are late by their
+# setup slack, times the late paths, and the min copy, whose outputs are early
+# by their hold slack, the early ones. The corner's library list names the max
+# copy; the min copy beside it is read with it.
+if {[llength [info commands flow_read_liberty]] == 0} {
+  rename read_liberty flow_read_liberty
+  proc read_liberty {args} {
+    set file [lindex $args end]
+    if {![string match *_budget_max.lib $file]} {
+      return [flow_read_liberty {*}$args]
+    }
+    set options [lrange $args 0 end-1]
+    set min_file [string range $file 0 end-[string length max.lib]]min.lib
+    flow_read_liberty {*}$options -max $file
+    flow_read_liberty {*}$options -min $min_file
+  }
+}

@@ -50,14 +50,53 @@ if {$stage eq "final"} {
   close $file
   puts "clock tree path of the view: $mean, the mean register arrival"
 }
-# The top's flow times the slice by a budget copy of the view, in which each
-# port gives up its slack against its budget: input checks grow by it, and an
-# output arc, which serves both checks, moves by the setup slack at the slow
-# corner and the hold slack at the fast one. The top's repair then holds its
-# own share whatever its tree does (R16: the top side of u_slice0 req_* hold
-# was -12.0 ps where the real view read +15.8). Sign-off and the hand-off read
-# the real view. The slacks are read as sign-off reads them, with the port
-# drivers and loads.
+# The top's flow times the slice by budget copies of the view, in which each
+# port gives up its slack against its budget at this corner: input checks
+# grow by it in both copies. An output's clock to output arc serves both the
+# top's setup and its hold, so it moves in two copies that the top reads as a
+# pair (flow/pluvialis_flr/settings.tcl): later by the setup slack in the max
+# copy and earlier by the hold slack in the min copy. The top's repair then
+# holds its own share whatever its tree does (R16: the top side of u_slice0
+# req_* hold was -12.0 ps at FF where the real view read +15.8). One copy a
+# corner, moved one way, left the other check kinder than the budget by both
+# slacks: the slow copy moved the outputs later by their setup slack, and
+# R17's top side of u_slice1 rsp_* hold at SS was -8.5 ps. Sign-off and the
+# hand-off read the real view. The slacks are read as sign-off reads them,
+# with the port drivers and loads.
+# The top derates the view's arcs as cells (its constraints, -cell_delay),
+# and the view's clock to output arcs run about 3% later than the slice's own
+# timing of the same outputs: on R17's slice, rsp_data[22] at SS was 13 ps
+# later at the top's load than flat timing, and the top's flow read the top
+# side of its hold 20 ps kinder than the share check. Each output's arrival at
+# its port is therefore taken here, early and late, as the slice's timing
+# gives it with no driver on the clock and no load on the port, and the budget
+# copies put the table's value at no load where the top's derate turns it into
+# that arrival less the hold slack (min copy) or plus the setup slack (max).
+sta::set_analysis_type_cmd on_chip_variation
+set top_sdc [file join $project_dir constraints pluvialis_flr.func.sdc]
+set file [open $top_sdc]
+set text [read $file]
+close $file
+foreach side {early late} {
+  if {![regexp -line "^set_timing_derate -$side (\\S+) -cell_delay\$" $text -> derate($side)]} {
+    error "$top_sdc: no $side cell derate for the whole design"
+  }
+}
+set output_arrival {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach transition {rise fall} {
+    foreach delay {min max} {
+      set ends [find_timing_paths -${transition}_to $port -path_delay $delay]
+      if {[llength $ends] == 0} {
+        continue
+      }
+      set points [get_property [lindex $ends 0] points]
+      dict set output_arrival $name $transition $delay [get_property [lindex $points end] arrival]
+    }
+  }
+}
+
 rename set_driving_cell {}
 rename skipped_set_driving_cell set_driving_cell
 rename set_load {}
@@ -79,46 +118,70 @@ proc shift_values {line offset} {
   return "$head[join $shifted ,]$tail"
 }
 
-set output_side [dict get {slow max fast min typical none} $corner]
 set file [open $view]
 set lines [split [read $file] \n]
 close $file
-set budget_lines {}
-set pin ""
-set offset 0.0
-set raised 0
-foreach line $lines {
-  if {[regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin]} {
-    set direction ""
-    set check ""
-  } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
-  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> check]} {
-  } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-  } elseif {$pin ne "" && [regexp {^\s*values\("} $line]} {
-    set offset 0.0
-    if {$direction eq "input" && $check eq "setup_rising"} {
-      set offset [port_margin $pin max]
-    } elseif {$direction eq "input" && $check eq "hold_rising"} {
-      set offset [port_margin $pin min]
-    } elseif {$direction eq "output" && $check eq "rising_edge" && $table in {cell_rise cell_fall}} {
-      if {$output_side eq "max"} {
+set model_error {}
+foreach output_side {max min} {
+  set budget_lines {}
+  set pin ""
+  set offset 0.0
+  set raised 0
+  foreach line $lines {
+    if {[regexp {^library \(([^)]+)\) \{} $line -> name]} {
+      set line "library (${name}_budget_$output_side) \{"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin]} {
+      set direction ""
+      set check ""
+    } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> check]} {
+    } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {$pin ne "" && [regexp {^\s*values\("} $line]} {
+      set offset 0.0
+      if {$direction eq "input" && $check eq "setup_rising"} {
         set offset [port_margin $pin max]
-      } elseif {$output_side eq "min"} {
-        set offset [expr {-[port_margin $pin min]}]
+      } elseif {$direction eq "input" && $check eq "hold_rising"} {
+        set offset [port_margin $pin min]
+      } elseif {$direction eq "output" && $check eq "rising_edge" && $table in {cell_rise cell_fall}} {
+        set transition [dict get {cell_rise rise cell_fall fall} $table]
+        if {![dict exists $output_arrival $pin $transition $output_side]} {
+          error "$pin: no $transition arrival at the port to budget its arc by"
+        }
+        set arrival [dict get $output_arrival $pin $transition $output_side]
+        regexp {values\("([^"]*)"} $line -> numbers
+        lassign [split $numbers ,] first second
+        set no_load [expr {2.0 * $first - $second}]
+        if {$output_side eq "max"} {
+          set target [expr {($arrival + [port_margin $pin max]) / $derate(late)}]
+        } else {
+          set target [expr {($arrival - [port_margin $pin min]) / $derate(early)}]
+        }
+        set offset [expr {$target - $no_load}]
+        dict set model_error $pin $transition $output_side \
+          [expr {$no_load * $derate([dict get {max late min early} $output_side]) - $arrival}]
+      }
+      if {$offset != 0.0} {
+        set line [shift_values $line $offset]
+        incr raised
       }
     }
-    if {$offset != 0.0} {
-      set line [shift_values $line $offset]
-      incr raised
-    }
+    lappend budget_lines $line
   }
-  lappend budget_lines $line
+  set budget_view [file join $build_dir views ${level}_${corner}_budget_$output_side.lib]
+  set file [open $budget_view w]
+  puts -nonewline $file [join $budget_lines \n]
+  close $file
+  puts "budget view, $output_side: $raised tables moved by the ports' slack against their budgets"
 }
-set budget_view [file join $build_dir views ${level}_${corner}_budget.lib]
-set file [open $budget_view w]
-puts -nonewline $file [join $budget_lines \n]
-close $file
-puts "budget view: $raised tables moved by the ports' slack against their budgets"
+set errors [concat {*}[lmap {pin by_transition} $model_error {
+  concat {*}[lmap {transition by_side} $by_transition {
+    lmap {side error} $by_side {list $error $pin $transition $side}
+  }]
+}]]
+foreach side {min max} {
+  set list [lsort -real -index 0 [lsearch -all -inline -index 3 $errors $side]]
+  puts "view against the slice's timing at no load, $side, derated: [lindex $list 0] to [lindex $list end] ps"
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $build_dir views $level.lef]

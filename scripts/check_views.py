@@ -267,12 +267,13 @@ def read_back(sdc, views, build, level, parts, corner):
     libraries = [path for path in flow_libraries(build, level, corner)
                  if not any(re.fullmatch(rf"{part}_{corner}(_budget_max|_budget)?\.lib", Path(path).name)
                             for part in parts)]
-    flow_views = [path for path in flow_libraries(build, level, corner)
-                  if any(re.fullmatch(rf"{part}_{corner}(_budget_max|_budget)?\.lib", Path(path).name)
-                         for part in parts)]
-    if len(flow_views) != len(parts):
-        found.append(f"{build / level / 'flow.env'}: {len(flow_views)} views of {' '.join(parts)} at {corner}"
-                     f" to replace by the hand-off views, not {len(parts)}")
+    # a part that the level's flow reads at all must be read by exactly one view, which the hand-off view replaces
+    for part in parts:
+        named = [path for path in flow_libraries(build, level, corner) if Path(path).name.startswith(f"{part}_")]
+        replaced = [path for path in named if re.fullmatch(rf"{part}_{corner}(_budget_max|_budget)?\.lib", Path(path).name)]
+        if named and len(replaced) != 1:
+            found.append(f"{build / level / 'flow.env'}: {len(replaced)} of the views of {part} that it names at {corner}"
+                         f" ({' '.join(Path(path).name for path in named)}) would be replaced by the hand-off view, not 1")
     libraries += [str(views / part / f"{part}_{corner}.lib") for part in parts]
     environment = {"CHECK_LEVEL": level, "CHECK_LIBS": " ".join(libraries), "CHECK_SDC": str(sdc),
                    "CHECK_NETLIST": str(views / level / f"{level}.v"),

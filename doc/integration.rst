@@ -209,8 +209,8 @@ register of the top's own, the one nearest the mean clock arrival of the top's r
 registers left out. Sign-off of the top and flat timing of both levels use the same reference. Ports on
 ``apb_clk`` count from the APB-side register nearest the mean of that clock's registers. The clock
 insertion delay inside the block then cancels against an external clock of the same latency (see Clocks).
-The slacks in the table below are those of release 1.4's ECO'd top (R16), whose flat timing misses one
-share (below; the runs record, section R16). Release 1.3's (R10) are in the tables of the commit tagged
+The slacks in the table below are those of release 1.4's ECO'd top (R17), whose flat timing misses one
+share (below; the runs record, section R17). Release 1.3's (R10) are in the tables of the commit tagged
 ``release-1.3``.
 
 .. include:: generated/port_budgets.rst
@@ -293,10 +293,11 @@ balance point, which the budgets of ``rsp_*``, ``crd_*`` and the inputs count on
 carry the top's route to its own scan ports, which keep half of the period outside. Flat timing of both
 final netlists, with each level's extracted parasitics and the slice's in every placement, reports for
 every pin the slice's side (its own sign-off's slack against the budget) and the top's side (the rest of
-the flat slack), and fails where either is negative. The table below gives both and the flat slacks, from R16's
-slice and ECO'd top. In R16 the top side of ``req_*`` hold at ``u_slice0`` is short of its share (the
-plan, section Port budgets): an integrator's top that times the slice by its hand-off views alone would
-not see that either, since the views carry the slice's real hold requirement and not its budget.
+the flat slack), and fails where either is negative. The table below gives both and the flat slacks, from R17's
+slice and ECO'd top. In R17 the top side of ``rsp_*`` hold at ``u_slice1`` is short of its share at SS,
+as the top side of ``req_*`` hold at ``u_slice0`` was at FF in R16 (the plan, section Port budgets): an
+integrator's top that times the slice by its hand-off views alone would not see that either, since the
+views carry the slice's own timing and not its budget.
 
 .. include:: generated/slice_budgets.rst
 

@@ -78,7 +78,10 @@ Each is given in full in the runs record, sections R12 to R17 and Release notes.
 - Release 1.4's share goal is missed in R17 (above), as in R13 and R16, each time on a different group
   (R14 met it). The top side of a group moves by up to 30 ps from run to run, twice the guard, so the top's
   flow repairs against budget copies of the slice's views (the plan, section Port budgets). The paired
-  copies of 265488f have not been through a clean `make signoff`.
+  copies of 265488f have not been through a clean `make signoff`. On the R17 trial they cost 872 more hold
+  buffers (3,912), setup at SS fell to +11.4 ps (R17: +25.6), power before the ECO is 181.88 mW, 0.02 mW
+  under the ECO'd top's goal, and the thinnest share is +0.1 ps (`u_slice3` `rsp_data[123]` hold at SS),
+  where the flow's 12 ps hold margin went on a difference between its reading and flat timing.
 - The slice's timing views differ from the slice's own timing of its outputs by -41 to +20 ps at SS
   (R17's slice); the flow's budget copies are set from the slice's timing, but the hand-off views are the
   tool's as written, and both they and sign-off stay kinder than flat timing on some slice outputs.

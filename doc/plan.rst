@@ -1128,10 +1128,14 @@ at the median of all status registers. The status registers lie in two groups ab
 several leaves tie for the most of them (R13's top: three leaves with 9 each). So the leaf can stand in
 the other group from the new registers. On R13's top, ``clknet_leaf_170_clk_regs`` clocked registers
 that stood 76 to 92 um from its driver, with 114.1 ps of clock pin slew at TT (at most 60 ps) and hold
-at FF of -15.0 ps. The repair works in three steps:
+at FF of -15.0 ps. The stage also joins its new scan flops to the scan enable net of their chain
+neighbour, which on R18's top reached their 11 SE pins with 335 to 349 ps of slew at SS (at most 320).
+The repair works in four steps:
 
 * It hangs each register whose clock pin lies farther from its leaf's driver than a leaf may span
   (``clock_leaf_span``, 40 um) on the nearest leaf below the same clock gate or port.
+* It gives the input pins of the ECO's own cells that miss the slew or capacitance limit, net by net, a
+  buffer of their own at their centre, so that no cell of the base top changes.
 * It repairs hold with the flow's margin (12 ps), on the nets of the ECO's cells and of those registers
   only, since every other path passes the base top's sign-off.
 * It places the new buffers with every other cell locked, and it routes the changed nets while every

@@ -11,7 +11,8 @@
 #
 # This stage hangs every register whose clock pin lies farther from its
 # leaf's driver than a leaf may span (clock_leaf_span) on the nearest leaf
-# below the same clock gate or port, repairs hold as the flow's repair stage
+# below the same clock gate or port, buffers the ECO's own input pins that
+# miss the slew or capacitance limit, repairs hold as the flow's repair stage
 # does, places the new buffers with every other cell locked, and routes the
 # changed nets again, keeping the wires of the untouched ones. On a layout
 # that needs none of this it saves the database unchanged.
@@ -20,6 +21,8 @@ source [file join $flow_dir $level route_settings.tcl]
 
 set ::clock_tree_built 1
 set ::env(FLOW_CORNERS) "slow fast"
+# the buffer that mends a slew miss at the ECO's own pins
+set slew_buffer_cell BUFx4_ASAP7_75t_R
 open_stage [file normalize $::env(ECO_START)] -defer
 set_propagated_clock [all_clocks]
 
@@ -188,6 +191,66 @@ est::set_parasitics_src placement
 foreach name [lsort -unique $rehung_nets] {
   est::estimate_parasitic_net [get_nets $name]
 }
+# Slew and capacitance misses at the inputs of the ECO's cells are mended
+# before hold: the pins of each net that misses get a buffer of their own at
+# their centre, so that no cell of the base top changes. The layout stage
+# joins its new scan flops to the scan enable net of their chain neighbour;
+# on R18's top that net, driven from 72 um away, reached their 11 SE pins
+# with 335 to 349 ps of slew at SS (at most 320). The stage reports such
+# misses and leaves them.
+proc slew_report {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  utl::teeStringEnd
+}
+set eco_cells {}
+foreach inst $repairable {
+  dict set eco_cells [$inst getName] 1
+}
+set before_slew [regexp -all {VIOLATED} [slew_report]]
+set slew_nets {}
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} [slew_report]] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+  if {$iterm eq "NULL" || ![dict exists $eco_cells [[$iterm getInst] getName]]} continue
+  dict set slew_nets [[$iterm getNet] getName] 1
+}
+set slew_buffers 0
+foreach name [dict keys $slew_nets] {
+  set net [$block findNet $name]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![dict exists $eco_cells [[$iterm getInst] getName]]} continue
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  insert_buffer -buffer_cell [lindex [get_lib_cells $slew_buffer_cell] 0] -net [get_nets $name] -load_pins $loads \
+    -location [list $x $y] -buffer_name eco_repair_slew -net_name eco_repair_slew_net
+  est::estimate_parasitic_net [get_nets $name]
+  foreach inst [$block getInsts] {
+    if {[string match eco_repair_slew* [$inst getName]] && ![dict exists $eco_cells [$inst getName]]} {
+      lappend repairable $inst
+      dict set eco_cells [$inst getName] 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
+        }
+      }
+    }
+  }
+  incr slew_buffers
+  puts [format "repair: %s: a buffer for %d pins of the ECO at %.1f %.1f um" $name [llength $loads] $x $y]
+}
+set after_slew [regexp -all {VIOLATED} [slew_report]]
+puts "repair: slew and capacitance misses $before_slew, $slew_buffers buffers, $after_slew misses left"
+
 set endpoints [lmap inst $repairable {expr {[[$inst getMaster] isSequential] ? [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] : [continue]}}]
 set before_hold [expr {[llength $endpoints] ? [sta::worst_slack -min -corner fast] : 0}]
 if {[llength $endpoints]} {

@@ -780,6 +780,20 @@ On R17's routed top, with no layout change, the flow then reads that pin's hold 
 the share check's -8.5 ps, its setup at SS at 410.0 ps against 410.0 ps, and its hold at FF at 35.2 ps
 against 33.8 ps. The runs record, sections R16 and R17, has the paths and the trials.
 
+R18, the first clean build with the paired copies, meets every share in every placement, mode and corner.
+Its thinnest share, the top side of ``u_slice3`` ``rsp_data[123]`` hold at SS (+0.1 ps), held by chance:
+the top's flow read that pin at +38.3 ps. The view's clock to output tables are indexed by the whole net
+that the output's driver sees, and the view gives the slice's own part of that net as the pin's
+capacitance, which the top adds to its own net; so with no load at the top, the table is read at the pin's
+capacitance, not at 0. The copies were anchored at 0, which left outputs with long nets inside the slice
+late by the table's rise over that capacitance (29.9 ps after the derate on ``rsp_data[123]``, whose port
+buffer sits far from its pin), and the flow's reading of their hold kinder than the share check. The
+"-41 to +20 ps" above is the same misreading: read at the pin's capacitance, each output's view equals the
+slice's own late arrival within 0.0003 ps at SS and FF. A patch that anchors each table at the pin's
+capacitance (runs/budget_copy_index.patch) brings the flow's reading of the R17 trial's top, whose layout
+R18's is, within +20.1 ps of the share check's top side on every ``rsp_*`` pin at SS hold (from +38.3) and
++9.4 ps at FF (from +19.6); it changes the top and has not been built, so it is not applied.
+
 Scan
 ====
 
@@ -1061,10 +1075,11 @@ sign-off at both levels and on the ECO'd top, with flat timing and the project's
 handoff`` writes the views of the slice and the ECO'd top for chip integration. The measured figures, each with the run and commit that made it, are kept in the README's
 table of targets, and the runs are recorded in runs/.
 
-Release 1.4 (section Port budgets) is not finished. R16 rebuilt both levels and the ECO from a clean
-checkout, and the slice, the top and the ECO'd top give SIGNOFF PASS; flat timing passes on every path and
-the own checks pass. The share check fails on one group, the top side of ``req_*`` hold at ``u_slice0``
-(section Port budgets), so the release's goal that no side overruns its share is not met.
+Release 1.4 (section Port budgets) is not finished. R18 rebuilt both levels and the ECO from a clean
+checkout: the slice and the top give SIGNOFF PASS, flat timing passes on every path, no side overruns its
+share of any slice budget, and the own checks pass. The ECO'd top fails sign-off on slew at the 11 SE pins
+of the ECO's new scan flops (section ECO of release 1.3, repair step two), which the repair stage now
+mends but which has not had a full sign-off.
 
 RTL freeze
 ----------

@@ -67,16 +67,17 @@ corner, at both tops: the share goal, missed in R13, R16 and R17, is met. The EC
 one item: the layout stage of release 1.3 joins its 11 new scan flops to their chain neighbour's scan
 enable net, which reaches their SE pins with 335 to 349 ps of slew at SS (at most 320), and the repair
 stage after it left that alone. Every goal of the ECO passes (58 cells, 218 nets, 181.88 mW). The repair
-stage now buffers such pins (012b678): on R18's layout-stage output it mended all 11 with one buffer and
-sign-off's electrical, frozen and slack checks pass, but that ECO'd top has had no full sign-off. The miss stands in signoff/pending.
+stage now buffers such pins (012b678): on R18's layout-stage output it mended all 11 with one buffer, and
+a full `signoff run` of that ECO'd top, by hand, gives SIGNOFF PASS (31 passed; 59 cells, 223 nets,
+181.88 mW), but it has not been built by `make signoff` from a clean checkout. The miss stands in signoff/pending.
 Release 1.3 (R9, R10) stays the last tagged release.
 
 ## Open items and known weaknesses
 
 Each is given in full in the runs record, sections R12 to R18 and Release notes.
 
-- The ECO'd top misses sign-off's slew limit on 11 SE pins (above); the mended repair stage has had no
-  full sign-off.
+- The ECO'd top misses sign-off's slew limit on 11 SE pins (above); the mended repair stage has passed a
+  full sign-off only by hand, on R18's layouts.
 - The share goal is met in R18 by +0.1 ps on one group (`u_slice3` `rsp_*` hold at SS), and held by
   chance: the top's flow read that pin 38 ps kinder than flat timing. The budget copies anchor each
   output's table at an index of 0, but the view's tables count the slice's own output net, whose

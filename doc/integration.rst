@@ -265,22 +265,22 @@ measured in flat timing, in its worst placement, in the worse of two layouts (R1
      - release 1.4 (hold)
    * - ``scrub_done_*``
      - 588 ps (shift: half period)
-     - +5 ps
+     - 0 ps
      - release 1.4 (hold)
    * - ``stat_*``
      - 588 ps (shift: half period)
-     - 0 ps
+     - -5 ps
      - release 1.4 (hold)
    * - ``scan_in*``
      - half period + 225 ps
      - -40 ps
      - release 1.4
    * - ``scan_out*``
-     - half period + 280 ps
+     - half period + 285 ps
      - +20 ps
      - release 1.4
    * - ``scan_en`` (shift)
-     - half period + 1,640 ps
+     - half period + 1,635 ps
      - +40 ps
      - release 1.4
    * - ``test_mode``
@@ -891,11 +891,14 @@ The block relies on its neighbours for the following, as stated in the Pluvialis
 Specification, section Port agreements.
 
 * The queue managers acknowledge a quiesce once per quiesce message, only after every DMA issue for that
-  function has been accepted on ``dma_evt``.
+  function has been accepted on ``dma_evt``, and at the earliest in the cycle after the one in which the
+  message is taken.
 * The queue managers and the DMA engine issue no DMA for a function from its acknowledgement until every
   FLR accepted for it has had its done accepted.
 * The queue managers keep at most 4 context accesses per slice outstanding to functions whose quiesce they
-  have acknowledged and whose last FLR done has not been accepted. More is legal but slows that slice.
+  have acknowledged and whose last FLR done has not been accepted. More is legal, but requests to that
+  slice then wait at the head of the context port for credits, up to the end of the pass, and the requests
+  to every slice behind them wait too.
 * The DMA engine completes every tag that it issues, by its completion timeout if need be, issues a tag
   again only after its completion has been accepted, and takes a completion in every cycle.
 * The PCIe FLR logic, the queue managers and the DMA engine drop every outstanding FLR, quiesce, tag and

@@ -326,8 +326,8 @@ through a two-stage synchronizer on its own clock, and each clock must run while
      - 4 ``apb_clk`` cycles
      - The APB side returns to idle, with ``apb_pready`` and ``apb_pslverr`` low from the first ``apb_clk``
        edge. A write in progress may or may not take effect. An access phase still held at the release, with
-       no setup phase since, ends with ``apb_pslverr`` within 4 ``apb_clk`` cycles. No
-       transfer is taken until the release. The core domain, its registers and all traffic are unaffected.
+       no setup phase since, ends with ``apb_pslverr`` within 4 ``apb_clk`` cycles. No transfer is taken
+       until the release. The core domain, its registers and all traffic are unaffected.
 
 The 8 cycles of ``rst_n`` cover the synchronizer, the two pipeline registers that carry the reset to the
 slices and the slice pin register, so every core and slice register sees the reset on several edges. The
@@ -360,7 +360,8 @@ the next scrub pass. The top then presents one ``flr_done`` for each accepted re
 Quiesce messages and dones are both presented oldest slot first.
 
 A scrub pass takes 256 cycles on an idle slice and at most 1,024 cycles at full live load. Up to eight
-FLRs are carried at once. A further request waits at the port.
+FLRs are carried at once. A further request waits at the port. Requests are taken in acceptance order, so
+one that waits holds those behind it.
 
 DMA tracking
 ------------
@@ -376,8 +377,8 @@ APB transfers
 -------------
 
 Each transfer is held with wait states (``apb_pready`` low) until the core has answered through a
-handshake with held data, which takes about five ``apb_clk`` cycles. ``apb_pslverr`` is set, read data is
-zero and a write has no effect in these cases:
+handshake with held data, which takes 5 wait states at the rated clocks. For a transfer that is not held
+through ``apb_rst_n``, ``apb_pslverr`` is set, read data is zero and a write has no effect in these cases:
 
 * The address is not in the register map or is not a multiple of 4.
 * The transfer writes a register other than ``ERROR``.
@@ -411,6 +412,7 @@ Event counters wrap at 2\ :sup:`32`.
      - ``SLOT_FUNC``
      - RO
      - slot ``s`` = 0 to 7. Bit 31 busy, bits 13 to 12 merge count, bits 10 to 0 function. Other bits zero.
+       A free slot keeps the function and merge count of its last FLR, zero after reset.
    * - 0x040
      - ``FLR_COUNT``
      - RO
@@ -454,7 +456,9 @@ there ends with ``apb_pslverr``.
 Requests that meet
 ==================
 
-Where requests meet on one address or resource, the outcome is as follows.
+Where requests meet on one address or resource, the outcome is as follows. An FLR request is judged
+against the slots in the cycle after its acceptance, or, if it waited at the port, in the cycle in which it
+leaves the port.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +519,8 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - APB access during ``apb_rst_n``
      - Not taken. ``apb_pready`` stays low during the reset. A write in progress may or may not take
        effect. An access phase that is still held when the reset ends, with no setup phase seen since,
-       is answered with ``apb_pslverr`` within 4 ``apb_clk`` cycles of the release.
+       is answered with ``apb_pslverr`` within 4 ``apb_clk`` cycles of the release. Its read data is
+       undefined, also where ``rst_n`` was asserted during the transfer.
    * - completion during an FLR of its function (drop window)
      - ``dma_cpl_drop`` is set for a completion accepted more than 4 cycles after the FLR request's
        acceptance and more than 4 cycles before the acceptance of its last done. It is clear more than 4
@@ -536,14 +541,17 @@ The design relies on its neighbours for the following.
      - Agreement
    * - queue managers
      - A quiesce is acknowledged once per quiesce message, only after every DMA issue for that function has
-       been accepted on ``dma_evt``.
+       been accepted on ``dma_evt``, and at the earliest in the cycle after the one in which its message is
+       taken.
    * - queue managers, DMA engine
      - No DMA issue for a function from its acknowledgement until every FLR accepted for it has had its done
        accepted.
    * - queue managers
      - At most 4 context accesses per slice are outstanding to functions whose quiesce has been acknowledged
        and whose last FLR done has not been accepted. A read is outstanding until its response is taken and
-       a write until that done. More is legal, but the traffic of that slice then slows.
+       a write until that done. More is legal, but requests to that slice then wait at the head of the
+       context port for credits, up to the end of the pass, and the requests to every slice behind them
+       wait too.
    * - DMA engine
      - Every issued tag is completed, by its completion timeout if need be, and a tag is issued again only
        after its completion has been accepted.

@@ -38,7 +38,8 @@ Levels, clocks and modes
    * - ``shift``
      - Scan shift. Both clocks at 100 MHz, ``scan_en`` = 1, ``test_mode`` = 1.
    * - ``LIVE_QUEUE_DEPTH``
-     - Parameter of both levels, 8 by default, accepted range 4 to 12. The top passes it to the slices.
+     - Parameter of both levels, 12 by default, accepted range 4 to 12. The slice is built with its own
+       value, which must equal the top's.
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Each is asserted asynchronously and
 released through a two-stage reset synchronizer that ``test_mode`` bypasses. Every other register has a
@@ -349,8 +350,9 @@ occupied for long:
      - 11
      - 0 at the port agreement of 4
 
-With more than four accesses held for functions in reset, the slice still runs, at a rate set by the
-credits left. The return buffer of each slice has 11 entries of 146 bits, so a reserved slot always has
+With more than four accesses held for functions in reset, a request to that slice that finds no credit
+waits at the head of the context port, and the requests behind it wait too (see the Interface
+Specification, section Port agreements). The return buffer of each slice has 11 entries of 146 bits, so a reserved slot always has
 storage.
 
 Other sizes

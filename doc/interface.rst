@@ -327,7 +327,8 @@ through a two-stage synchronizer on its own clock, and each clock must run while
      - The APB side returns to idle, with ``apb_pready`` and ``apb_pslverr`` low from the first ``apb_clk``
        edge. A write in progress may or may not take effect. An access phase still held at the release, with
        no setup phase since, ends with ``apb_pslverr`` within 4 ``apb_clk`` cycles. No transfer is taken
-       until the release. The core domain, its registers and all traffic are unaffected.
+       until the release, and a setup phase in any cycle after it is answered normally. The core domain, its
+       registers and all traffic are unaffected.
 
 The 8 cycles of ``rst_n`` cover the synchronizer, the two pipeline registers that carry the reset to the
 slices and the slice pin register, so every core and slice register sees the reset on several edges. The
@@ -353,7 +354,7 @@ FLR sequence
 ------------
 
 An accepted FLR request is quiesced, drained and scrubbed as follows. The top presents ``qsc_req`` with
-the function and waits for ``qsc_ack`` with the same function. It then waits until every DMA tag of the
+the function, and once the message is taken it waits for ``qsc_ack`` with the same function. It then waits until every DMA tag of the
 function that was issued and accepted has completed, and until every context request accepted up to the
 acknowledgement has reached its slice. The slice zeroes the function's rows in each of its three tables in
 the next scrub pass. The top then presents one ``flr_done`` for each accepted request of the function.
@@ -499,8 +500,9 @@ leaves the port.
        issue returns that issue's function and queue.
    * - drain probe while events arrive every cycle
      - ``dma_evt_ready`` is low for one cycle and the next cycle carries the probe. No event is lost.
-   * - quiesce acknowledgement that no slot waits for
-     - Taken, dropped, and ``ERROR[2]`` set.
+   * - quiesce acknowledgement that no slot waits for, including one for a slot whose message has not yet
+       been taken
+     - Taken, dropped, and ``ERROR[2]`` set. The slot stays in quiesce.
    * - completion of a function whose count is zero
      - Count stays zero, ``ERROR[0]`` set, completion returned as usual.
    * - table code 3

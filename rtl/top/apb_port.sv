@@ -48,33 +48,29 @@ module apb_port (
   logic        response_clk;
 
   // pin registers
+  // No reset: the synchronized reset is released two edges after the pin, and
+  // a setup phase sampled in those edges must still be seen.
   always_ff @(posedge apb_clk) begin
-    if (!rst_n) begin
-      psel_q <= 1'b0;
-      penable_q <= 1'b0;
-    end else begin
-      psel_q <= psel;
-      penable_q <= penable;
-    end
-  end
-
-  always_ff @(posedge apb_clk) begin
+    psel_q <= psel;
+    penable_q <= penable;
     pwrite_q <= pwrite;
     paddr_q <= paddr;
     pwdata_q <= pwdata;
   end
 
   // core status
+  // The core runs on through an APB reset, so its status is synchronized
+  // without one and is true from the first edge after the release.
   sync_cell u_ack_sync (
     .clk     (apb_clk),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .async_in(core_ack),
     .sync_out(ack_sync)
   );
 
   sync_cell u_alive_sync (
     .clk     (apb_clk),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .async_in(core_alive),
     .sync_out(alive_sync)
   );

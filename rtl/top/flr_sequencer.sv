@@ -75,7 +75,11 @@ module flr_sequencer (
   logic [7:0]       quiesce_oldest;
   logic [7:0]       quiesce_grant;
   logic             quiesce_ready;
-  logic [10:0]      quiesce_func;
+  logic [13:0]      quiesce_data;
+  logic [13:0]      quiesce_out;
+  logic [7:0]       quiesce_sent_q;
+  logic             quiesce_taken_q;
+  logic [2:0]       quiesce_taken_slot_q;
 
   logic             ack_valid_q;
   logic [10:0]      ack_func_q;
@@ -163,32 +167,50 @@ module flr_sequencer (
 
   // quiesce requests, oldest slot first
   for (genvar k = 0; k < 8; k++) begin : g_quiesce
-    assign quiesce_want[k] = (phase_q[k] == QUIESCE);
+    assign quiesce_want[k] = (phase_q[k] == QUIESCE) & ~quiesce_sent_q[k];
     assign quiesce_oldest[k] = quiesce_want[k] & ((quiesce_want & elder_q[k]) == 8'h00);
   end
 
   assign quiesce_grant = quiesce_oldest & {8{quiesce_ready}};
 
   always_comb begin
-    quiesce_func = '0;
+    quiesce_data = '0;
     for (int k = 0; k < 8; k++) begin
-      quiesce_func = quiesce_func | (func_q[k] & {11{quiesce_grant[k]}});
+      if (quiesce_grant[k]) begin
+        quiesce_data = {3'(k), func_q[k]};
+      end
     end
   end
 
   output_channel #(
-    .WIDTH(11)
+    .WIDTH(14)
   ) u_quiesce (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push_valid(quiesce_grant != 8'h00),
-    .push_data (quiesce_func),
+    .push_data (quiesce_data),
     .push_ready(quiesce_ready),
     .out_valid (qsc_req_valid),
-    .out_data  (qsc_req_func),
+    .out_data  (quiesce_out),
     .out_ready (qsc_req_ready)
   );
+
+  assign qsc_req_func = quiesce_out[10:0];
+
+  // The slot waits in quiesce until the port takes its own message, so an
+  // acknowledgement that comes before that is not matched to it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiesce_taken_q <= 1'b0;
+    end else begin
+      quiesce_taken_q <= qsc_req_valid & qsc_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    quiesce_taken_slot_q <= quiesce_out[13:11];
+  end
 
   // quiesce acknowledge
   // Always ready once the counters are clear, so the pin register needs no
@@ -354,6 +376,7 @@ module flr_sequencer (
         push_left_q[k] <= 3'd0;
         accept_left_q[k] <= 3'd0;
       end
+      quiesce_sent_q <= 8'h00;
       probe_sent_q <= 8'h00;
       probe_seen_q <= 8'h00;
       flush_armed_q <= 8'h00;
@@ -370,10 +393,14 @@ module flr_sequencer (
             if (allocate[k]) begin
               phase_q[k] <= QUIESCE;
               merge_q[k] <= 2'd0;
+              quiesce_sent_q[k] <= 1'b0;
             end
           end
           QUIESCE: begin
             if (quiesce_grant[k]) begin
+              quiesce_sent_q[k] <= 1'b1;
+            end
+            if (quiesce_taken_q & (quiesce_taken_slot_q == 3'(k))) begin
               phase_q[k] <= ACK;
             end
           end
@@ -444,9 +471,15 @@ module flr_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      if (allocate[k]) begin
-        func_q[k] <= head_func;
+    if (!rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        func_q[k] <= 11'd0;
+      end
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (allocate[k]) begin
+          func_q[k] <= head_func;
+        end
       end
     end
   end

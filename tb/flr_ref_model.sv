@@ -53,6 +53,7 @@ module flr_ref_model;
   int     quiesce_open [FUNCTIONS];
   int     quiesce_total [FUNCTIONS];
   int     done_total [FUNCTIONS];
+  int     dones_since_reset [FUNCTIONS];
   int     inflight [FUNCTIONS];
   longint last_on [FUNCTIONS];
   longint last_off [FUNCTIONS];
@@ -138,6 +139,7 @@ module flr_ref_model;
         row_exact[i] = 1'b0;
       end
       flr_open[f] = 0;
+      dones_since_reset[f] = 0;
       held[f] = 1'b0;
       window[f] = 1'b0;
       quiesce_open[f] = 0;
@@ -336,6 +338,7 @@ module flr_ref_model;
       mismatch($sformatf("cycle %0d: done for func %0h without an open FLR", cycle, func));
       return;
     end
+    dones_since_reset[func]++;
     if (!window[func])
       mismatch($sformatf("cycle %0d: done for func %0h before its quiesce acknowledgement", cycle, func));
     if (inflight[func] != 0)
@@ -472,6 +475,20 @@ module flr_ref_model;
     return 1'b0;
   endfunction
 
+  // A free slot keeps the function and merge count of its last FLR, and is zero after a core reset. The
+  // slot that a request takes is not specified, so any function with enough dones since the reset passes.
+  function automatic void slot_func_check(string name, logic [31:0] data);
+    if ($isunknown(data) || (data & ~32'h8000_37ff) != '0) begin
+      mismatch($sformatf("%s: SLOT_FUNC %h with unknown or reserved bits set", name, data));
+      return;
+    end
+    if (data[31] || data[13:0] == '0)
+      return;
+    if (dones_since_reset[data[10:0]] <= int'(data[13:12]))
+      mismatch($sformatf("%s: free slot holds func %0h with %0d merged, after %0d of its dones since reset",
+                         name, data[10:0], data[13:12], dones_since_reset[data[10:0]]));
+  endfunction
+
   // check a read taken while nothing moves in the core
   function automatic void register_check(logic [11:0] address, logic [31:0] data, logic error);
     string name;
@@ -500,6 +517,7 @@ module flr_ref_model;
         if (address >= 12'h020 && address <= 12'h03c) begin
           if (flr_pending() == 0 && data[31])
             mismatch($sformatf("%s: slot busy with no FLR open", name));
+          slot_func_check(name, data);
         end else begin
           if (!pass_seen[address[3:2]] && data != '0)
             mismatch($sformatf("%s: pass length %0d with no pass since reset", name, data));

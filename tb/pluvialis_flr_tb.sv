@@ -1094,6 +1094,9 @@ module pluvialis_flr_tb;
             if (apb_orphan && apb_pslverr && apb_cycle - apb_release_cycle > 5)
               model.mismatch($sformatf("APB %03h held across an APB reset ended %0d cycles after the release",
                                        apb_current.address, apb_cycle - apb_release_cycle));
+            if ($isunknown({apb_prdata, apb_pslverr}))
+              model.mismatch($sformatf("APB %03h answered with unknown bits: prdata %h pslverr %b",
+                                       apb_current.address, apb_prdata, apb_pslverr));
             if (apb_pslverr && apb_prdata != '0 && !apb_orphan)
               model.mismatch($sformatf("APB %03h with pslverr returned data %h", apb_current.address, apb_prdata));
             apb_walk_checks += int'(apb_core_walk);

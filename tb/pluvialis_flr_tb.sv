@@ -1331,6 +1331,14 @@ module pluvialis_flr_tb;
     end
   endtask
 
+  task automatic read_slots(output logic [31:0] words [8]);
+    bit error;
+    for (int s = 0; s < 8; s++) begin
+      apb_read(12'(12'h020 + 4 * s), words[s], error);
+      model.register_check(12'(12'h020 + 4 * s), words[s], error);
+    end
+  endtask
+
   task automatic slot_of(logic [10:0] f, int skip, output int slot);
     logic [31:0] data;
     bit error;
@@ -2049,6 +2057,10 @@ module pluvialis_flr_tb;
     int first;
     int length;
 
+    // power-up slot registers, while the first FLR runs
+    for (int s = 0; s < 8; s++)
+      apb_check(12'(12'h020 + 4 * s));
+
     // each reset alone in mid-traffic
     f = make_func(3, 0, 'h77);
     reserved[f] = 1'b1;
@@ -2159,6 +2171,72 @@ module pluvialis_flr_tb;
                        apb_result_data[first], apb_result_error[first], apb_result_aborted[first]));
       check_after_core_reset(f);
     end
+
+    reset_slot_registers();
+  endtask
+
+  task automatic slots_after_core_reset(string when);
+    logic [31:0] words [8];
+    fork
+      core_reset(8);
+    join_none
+    wait (!rst_n);
+    wait (rst_n);
+    wait_core_ready();
+    apb_check(12'h000);
+    read_slots(words);
+    foreach (words[s])
+      if (words[s] !== 32'd0)
+        fail($sformatf("SLOT_FUNC%0d %h after a core reset of 8 cycles %s, expected 0", s, words[s], when));
+  endtask
+
+  // slot registers clear on a core reset, and each free slot keeps its last FLR
+  task automatic reset_slot_registers();
+    logic [10:0] funcs [5];
+    logic [31:0] expected [$];
+    logic [31:0] words [8];
+    int dones [5];
+    int zeros;
+    int index [$];
+
+    slots_after_core_reset("with earlier FLRs");
+
+    // five FLRs at once, with 0 to 3 merged requests each
+    for (int k = 0; k < 5; k++) begin
+      funcs[k] = make_func(k % 4, k / 4, 'h68 + k);
+      reserved[funcs[k]] = 1'b1;
+      ack_hold[funcs[k]] = 1'b1;
+      dones[k] = model.done_total[funcs[k]];
+      repeat (k % 4 + 1)
+        flr_directed.push_back(funcs[k]);
+      expected.push_back({18'd0, 2'(k % 4), 1'b0, funcs[k]});
+    end
+    while (flr_directed.size() != 0 || flr_valid_n)
+      @(cycle_done);
+    wait_cycles(20);
+    for (int k = 0; k < 5; k++)
+      ack_hold[funcs[k]] = 1'b0;
+    for (int k = 0; k < 5; k++)
+      wait_done(funcs[k], dones[k] + k % 4 + 1, 3000);
+    wait_idle(32, 3000);
+
+    read_slots(words);
+    zeros = 0;
+    foreach (words[s]) begin
+      index = expected.find_first_index(word) with (word === words[s]);
+      if (words[s] === 32'd0)
+        zeros++;
+      else if (index.size() != 0)
+        expected.delete(index[0]);
+      else
+        fail($sformatf("free SLOT_FUNC%0d %h after five FLRs from a core reset", s, words[s]));
+    end
+    foreach (expected[k])
+      fail($sformatf("no free slot shows func %0h with %0d merged after its FLRs", expected[k][10:0], expected[k][13:12]));
+    if (zeros != 3)
+      fail($sformatf("%0d free slots read zero after five FLRs from a core reset, expected 3", zeros));
+
+    slots_after_core_reset("with five slots used");
   endtask
 
   // status registers read under traffic: reserved bits, phase codes, monotonic retry count

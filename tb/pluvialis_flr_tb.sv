@@ -1821,6 +1821,78 @@ module pluvialis_flr_tb;
     flr_interval = 150;
     make_hot(64);
     wait_cycles(6000);
+    drain();
+    held_quiesce();
+  endtask
+
+  task automatic quiesce_phases(string when);
+    logic [31:0] words [8];
+    logic [31:0] phases;
+    int busy;
+    bit error;
+    read_slots(words);
+    apb_read(12'h000, phases, error);
+    busy = 0;
+    foreach (words[s]) begin
+      if (!words[s][31])
+        continue;
+      busy++;
+      if (((phases >> (3 * s)) & 32'd7) != 32'd1)
+        fail($sformatf("slot %0d of func %0h in phase %0d %s, expected 1",
+                       s, words[s][10:0], (phases >> (3 * s)) & 32'd7, when));
+    end
+    if (busy != 5)
+      fail($sformatf("%0d busy slots %s, expected 5", busy, when));
+  endtask
+
+  // Quiesce messages held at the port keep their slots in quiesce, so an acknowledgement that comes
+  // before its message is taken is unexpected. The real ones then come in the first cycle allowed.
+  task automatic held_quiesce();
+    logic [10:0] funcs [5];
+    int dones [5];
+    int delay_min;
+    int delay_max;
+    longint start;
+    bit error;
+
+    delay_min = ack_delay_min;
+    delay_max = ack_delay_max;
+    ack_delay_min = 0;
+    ack_delay_max = 0;
+    qsc_ready_permille = 0;
+    for (int k = 0; k < 5; k++) begin
+      funcs[k] = make_func(k % 4, 1, 'h50 + k);
+      reserved[funcs[k]] = 1'b1;
+      dones[k] = model.done_total[funcs[k]];
+      flr_directed.push_back(funcs[k]);
+    end
+    start = cycle;
+    while (!qsc_req_valid && cycle - start < 500)
+      @(cycle_done);
+    if (!qsc_req_valid || qsc_req_func != funcs[0])
+      fail($sformatf("quiesce message offered first valid %0d func %0h, expected func %0h", qsc_req_valid, qsc_req_func, funcs[0]));
+    wait_cycles(20);
+    quiesce_phases("with qsc_req_ready low");
+
+    // acknowledgements of the offered message and of the next one
+    for (int k = 0; k < 2; k++) begin
+      stray_acks.push_back(funcs[k]);
+      wait_cycles(60);
+      apb_check(12'h050);
+      quiesce_phases($sformatf("after an acknowledgement of func %0h ahead of its message", funcs[k]));
+      apb_write(12'h050, 32'd4, error);
+      model.error_clear(32'd4);
+    end
+    apb_check(12'h050);
+
+    qsc_ready_permille = 1000;
+    for (int k = 0; k < 5; k++)
+      wait_done(funcs[k], dones[k] + 1, 3000);
+    wait_idle(32, 3000);
+    ack_delay_min = delay_min;
+    ack_delay_max = delay_max;
+    apb_check(12'h000);
+    apb_check(12'h050);
   endtask
 
   // sustained traffic to one slice

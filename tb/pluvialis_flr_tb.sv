@@ -2842,6 +2842,65 @@ module pluvialis_flr_tb;
     wait_cycles(3000);
     drain();
     apb_check_all();
+    apb_first_setup();
+  endtask
+
+  // a read and a write with the setup phase in each of the first four cycles after an APB reset
+  task automatic apb_first_setup();
+    logic [10:0] f;
+    logic [31:0] value;
+    longint released;
+    int id;
+    int unused;
+    bit write;
+    string kind;
+
+    f = make_func(0, 1, 'h6e);
+    reserved[f] = 1'b1;
+    for (int k = 1; k <= 4; k++) begin
+      for (int step = 0; step < 2; step++) begin
+        write = 1'(step);
+        if (write) begin
+          write_row(3, f, random_data(), cycle);
+          wait_directed();
+          wait_cycles(20);
+          apb_check(12'h050);
+        end
+        value = model.flr_count;
+        kind = write ? "write of 050" : "read of 040";
+        fork
+          apb_reset(4, 1'b0, unused);
+          begin
+            wait (!apb_rst_n);
+            if (k > 1) begin
+              wait (apb_rst_n);
+              repeat (k - 1) @(posedge apb_clk);
+              #(apb_period * 0.2);
+            end
+            id = write ? apb_issue(1'b1, 12'h050, 32'd2) : apb_issue(1'b0, 12'h040, 32'd0);
+          end
+          begin
+            wait (!apb_rst_n);
+            wait (apb_rst_n);
+            released = apb_cycle;
+          end
+        join
+        transfer_started(id);
+        if (apb_cycle - released != k)
+          fail($sformatf("APB %s set up at edge %0d after the APB reset, expected %0d", kind, apb_cycle - released, k));
+        apb_wait(id);
+        if (apb_result_aborted[id] || apb_result_error[id])
+          fail($sformatf("APB %s with its setup phase in E%0d-E%0d after an APB reset: pslverr %0d aborted %0d data %h",
+                         kind, k, k + 1, apb_result_error[id], apb_result_aborted[id], apb_result_data[id]));
+        else if (write)
+          model.error_clear(32'd2);
+        else if (apb_result_data[id] != value)
+          fail($sformatf("APB read of 040 with its setup phase in E%0d-E%0d after an APB reset returned %0d, expected %0d",
+                         k, k + 1, apb_result_data[id], value));
+        if (write)
+          apb_check(12'h050);
+      end
+    end
   endtask
 
   initial begin

@@ -1,6 +1,6 @@
 --- a/tb/flr_ref_model.sv
 +++ b/tb/flr_ref_model.sv
-@@ -74,9 +74,25 @@
+@@ -75,9 +75,25 @@
    logic [31:0] drop_count;
    logic [31:0] retry_upper;
    logic [31:0] retry_lower;
@@ -27,7 +27,7 @@
    function automatic void mismatch(string text);
      errors++;
      $display("MISMATCH %s", text);
-@@ -156,6 +172,8 @@
+@@ -158,6 +174,8 @@
      retry_upper = '0;
      retry_lower = '0;
      error_bits = '0;
@@ -36,7 +36,7 @@
      for (int s = 0; s < 4; s++)
        pass_seen[s] = 1'b0;
    endfunction
-@@ -392,7 +410,7 @@
+@@ -395,7 +413,7 @@
      e.queue = tag_queue[tag];
      if (e.known) begin
        if (inflight[e.func] == 0)
@@ -45,7 +45,7 @@
        else
          inflight[e.func]--;
      end
-@@ -458,13 +476,129 @@
+@@ -461,13 +479,129 @@
    endfunction
  
    // APB registers
@@ -176,7 +176,7 @@
      if (address >= 12'h020 && address <= 12'h03c && address[1:0] == 2'd0)
        return 1'b1;
      if (address >= 12'h060 && address <= 12'h07c && address[1:0] == 2'd0)
-@@ -494,8 +628,8 @@
+@@ -511,8 +645,8 @@
          mismatch($sformatf("%s: DROP_COUNT %0d, expected %0d", name, data, drop_count));
        12'h048: if (data > retry_upper || data < retry_lower)
          mismatch($sformatf("%s: RETRY_COUNT %0d outside %0d..%0d", name, data, retry_lower, retry_upper));
@@ -199,7 +199,7 @@
  
    typedef struct packed {
      logic         write;
-@@ -1318,6 +1321,7 @@
+@@ -1321,6 +1324,7 @@
      apb_check(12'h044);
      apb_check(12'h048);
      apb_check(12'h050);
@@ -207,7 +207,7 @@
      for (int s = 0; s < 4; s++) begin
        apb_read(12'(12'h060 + 4 * s), most, error);
        model.register_check(12'(12'h060 + 4 * s), most, error);
-@@ -2354,7 +2358,7 @@
+@@ -2507,7 +2511,7 @@
    task automatic order_apb();
      logic [11:0] addresses [$];
      int ids [$];
@@ -216,7 +216,7 @@
      apb_back_to_back = 1'b1;
      for (int round = 0; round < 2; round++) begin
        ids.delete();
-@@ -2564,6 +2568,93 @@
+@@ -2717,6 +2721,93 @@
      order_reset();
    endtask
  
@@ -310,7 +310,7 @@
    // register map, W1C, pslverr and error bits
    task automatic test_apb();
      logic [10:0] f;
-@@ -2578,8 +2669,8 @@
+@@ -2731,8 +2822,8 @@
      logic [11:0] read_only [$];
  
      apb_check_all();
@@ -321,7 +321,7 @@
      foreach (unmapped[i]) begin
        apb_check(unmapped[i]);
        apb_write(unmapped[i], 32'hffff_ffff, error);
-@@ -2648,6 +2739,16 @@
+@@ -2801,6 +2892,16 @@
      dma_complete(11'd400);
      wait_idle(32, 1000);
      apb_check(12'h050);
@@ -338,7 +338,7 @@
  
      // quiesce acknowledgements that no slot waits for: an idle function, and a repeat in drain
      stray_acks.push_back(make_func(0, 0, 'h34));
-@@ -2678,6 +2779,7 @@
+@@ -2831,6 +2932,7 @@
      apb_write(12'h050, 32'hffff_ffff, error);
      model.error_clear(32'hffff_ffff);
      apb_check(12'h050);

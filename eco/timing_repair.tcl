@@ -9,8 +9,8 @@
 # 87 um away, with 114.1 ps of slew at their clock pins at TT (at most 60)
 # and their clock 66 ps late, which left hold at FF at -15.0 ps.
 #
-# This stage hangs every register whose clock pin lies farther from its
-# leaf's driver than a leaf may span (clock_leaf_span) on the nearest leaf
+# This stage hangs every register of the ECO whose clock pin lies farther from
+# its leaf's driver than a leaf may span (clock_leaf_span) on the nearest leaf
 # below the same clock gate or port, buffers the ECO's own input pins that
 # miss the slew or capacitance limit, repairs hold as the flow's repair stage
 # does, places the new buffers with every other cell locked, and routes the
@@ -73,6 +73,29 @@ proc distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
+# The ECO's cells are those that the routed top lacks, read in a session of
+# its own. Only they are rehung or repaired, since the base top's clock tree
+# passed its sign-off as it stands.
+set base_names [file join $build_dir reports base_instances.txt]
+set dump [file join $build_dir reports base_instances.tcl]
+set file [open $dump w]
+puts $file [string map [list @DB@ [file normalize $::env(ECO_BASE)] @OUT@ $base_names] {
+  read_db @DB@
+  set out [open @OUT@ w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    puts $out [$inst getName]
+  }
+  close $out
+}]
+close $file
+exec openroad -no_init -no_splash -exit $dump >@ stdout 2>@ stderr
+set base {}
+set file [open $base_names]
+foreach name [split [read -nonewline $file] "\n"] {
+  dict set base $name 1
+}
+close $file
+
 # leaves: clock nets driven by a buffer that clock registers, by root
 set leaves {}
 set far {}
@@ -86,7 +109,7 @@ foreach inst [$block getInsts] {
   if {$source eq "" || ![is_buffer $source]} continue
   set root [clock_root $net]
   dict set leaves $root [$net getName] $source
-  if {[distance $inst $source] > $span} {
+  if {![dict exists $base [$inst getName]] && [distance $inst $source] > $span} {
     lappend far [list $inst $net $root]
   }
 }
@@ -131,29 +154,9 @@ foreach entry $far {
 
 # Hold is repaired with the flow's margin on the paths into the ECO's own
 # cells and the registers rehung here, and nowhere else: every other net is
-# kept from repair, since the base top's paths pass its sign-off. The ECO's
-# cells are those that the routed top lacks, read in a session of its own.
+# kept from repair, since the base top's paths pass its sign-off.
 # R13's trial with a 4 ps margin on every path left -0.2 ps at FF after
 # routing, on the scan path from u_status.apb_ack into a new register.
-set base_names [file join $build_dir reports base_instances.txt]
-set dump [file join $build_dir reports base_instances.tcl]
-set file [open $dump w]
-puts $file [string map [list @DB@ [file normalize $::env(ECO_BASE)] @OUT@ $base_names] {
-  read_db @DB@
-  set out [open @OUT@ w]
-  foreach inst [[ord::get_db_block] getInsts] {
-    puts $out [$inst getName]
-  }
-  close $out
-}]
-close $file
-exec openroad -no_init -no_splash -exit $dump >@ stdout 2>@ stderr
-set base {}
-set file [open $base_names]
-foreach name [split [read -nonewline $file] "\n"] {
-  dict set base $name 1
-}
-close $file
 set repairable $rehung_registers
 foreach inst [$block getInsts] {
   if {![dict exists $base [$inst getName]]} {

@@ -1075,11 +1075,9 @@ sign-off at both levels and on the ECO'd top, with flat timing and the project's
 handoff`` writes the views of the slice and the ECO'd top for chip integration. The measured figures, each with the run and commit that made it, are kept in the README's
 table of targets, and the runs are recorded in runs/.
 
-Release 1.4 (section Port budgets) is not finished. R18 rebuilt both levels and the ECO from a clean
-checkout: the slice and the top give SIGNOFF PASS, flat timing passes on every path, no side overruns its
-share of any slice budget, and the own checks pass. The ECO'd top fails sign-off on slew at the 11 SE pins
-of the ECO's new scan flops (section ECO of release 1.3, repair step two), which the repair stage now
-mends but which has not had a full sign-off.
+Release 1.4 (section Port budgets) is signed off. R19 rebuilt both levels and the ECO from a clean
+checkout: the slice, the top and the ECO'd top give SIGNOFF PASS, flat timing passes on every path, no
+side overruns its share of any slice budget, and the own checks pass.
 
 RTL freeze
 ----------

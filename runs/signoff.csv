@@ -36,16 +36,16 @@ pluvialis_flr_eco,bench_idle_read_latency,8
 pluvialis_flr_eco,bench_live_per_kcycle,1000
 pluvialis_flr_eco,bench_single_slice_per_kcycle,1000
 pluvialis_flr_eco,bench_worst_scrub_pass_cycles,1024
-pluvialis_flr_eco,cell_area_um2,6111.7
+pluvialis_flr_eco,cell_area_um2,6111.8
 pluvialis_flr_eco,core_area_um2,97589.2
 pluvialis_flr_eco,die_area_um2,98957.4
 pluvialis_flr_eco,excepted_endpoints,584
 pluvialis_flr_eco,exceptions,15
-pluvialis_flr_eco,hold_slack_ns,0.01134
+pluvialis_flr_eco,hold_slack_ns,0.011495
 pluvialis_flr_eco,max_delays_ns,11.176
 pluvialis_flr_eco,period_ns,1.176
-pluvialis_flr_eco,power_mw,181.878
-pluvialis_flr_eco,setup_slack_ns,0.011141
+pluvialis_flr_eco,power_mw,181.879
+pluvialis_flr_eco,setup_slack_ns,0.011089
 pluvialis_flr_eco,synth_cells,31583
 pluvialis_flr_eco,timed_endpoints,47785
-pluvialis_flr_eco,wire_length_um,347697
+pluvialis_flr_eco,wire_length_um,347705

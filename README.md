@@ -6,26 +6,26 @@ context accesses go on at one per cycle. The top level `pluvialis_flr` holds the
 counters, context router and APB registers with five SRAMs; the partition `ctx_slice` holds the contexts
 of 512 functions in six SRAMs and is placed four times (R0, MY, MX, R180).
 
-![Routed top with the ECO of release 1.3, run R18](runs/pluvialis_flr_eco_routed.png)
+![Routed top with the ECO of release 1.3, run R19](runs/pluvialis_flr_eco_routed.png)
 
-The routed top of release 1.4 (R18) with the ECO of release 1.3, its cells in red.
+The routed top of release 1.4 (R19) with the ECO of release 1.3, its cells in red.
 
 ## Targets and measured results
 
-All figures are from R18: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 917b75f with an
+All figures are from R19: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 506ec7e with an
 empty build folder, read by `signoff run` on the final layouts (extracted, propagated clocks; memories
 derated 10% from their typical views) or by the project's own checks; the hand-off row is from `make
-handoff` on R18's layouts. Slice / top / ECO'd top where three figures stand. Corners, paths and the runs
-before are in the runs record, section R18.
+handoff` on R18's layouts, which R19's slice and top are byte for byte. Slice / top / ECO'd top where three
+figures stand. Corners, paths and the runs before are in the runs record, sections R18 and R19.
 
-| Target | Limit or goal | Measured (R18, 917b75f) |
+| Target | Limit or goal | Measured (R19, 506ec7e) |
 |---|---|---|
 | setup, func, SS with OCV | slack >= 0 at 1.176 ns | +18.3 / +11.4 / +11.1 ps |
-| hold, func and shift, FF | slack >= 0 | +12.5 / +11.3 / +11.3 ps |
-| setup, shift, SS (`scan_en` timed) | slack >= 0 | +1,175.4 / +346.3 / +268.9 ps |
+| hold, func and shift, FF | slack >= 0 | +12.5 / +11.3 / +11.5 ps |
+| setup, shift, SS (`scan_en` timed) | slack >= 0 | +1,175.4 / +346.3 / +268.8 ps |
 | flat timing, four placements, func and shift, SS, TT, FF | no path fails | none fails (top and ECO'd top); worst hold across a boundary +47.4 ps at FF |
 | no side overruns its share of a slice budget (release 1.4) | none | met at both tops, every placement, mode and corner; thinnest: top side of `u_slice3` `rsp_*` hold at SS, +0.1 ps (R17: -8.5 ps on `u_slice1`) |
-| port-register skew, func, SS | at most 58.8 ps | 33.3 / 50.1 / 50.1 ps |
+| port-register skew, func, SS | at most 58.8 ps | 33.3 / 50.1 / 50.2 ps |
 | register clock pin slew, TT | at most 60 ps | 39.6 / 56.2 / 56.2 ps |
 | slice utilization at placement | 53% within one point | 52.9% (final fill 62.8%) |
 | die area (goals), outline | 14,600 / 100,000 um2; top about 4:3 | 14,155.4 / 98,957.4 um2; top 362.88 x 272.70 um (1.331) |
@@ -37,10 +37,10 @@ before are in the runs record, section R18.
 | gate-level bench: idle read latency, live accesses, worst scrub pass | at most 9 cycles, at least 990 per 1,000, at most 1,024 | 8, 1,000, 1,024 at every level |
 | slice hold buffers on port inputs (release 1.4) | at most 324 (R9: 649) | 251 of 925 |
 | slice cell area (release 1.4) | at most 2,796.55 um2 | 2,739.33 um2 |
-| ECO of release 1.3: cells added, nets rerouted | at most 260, 330 | 58, 218 (none removed, resized or moved) |
-| max slew and capacitance (sign-off's electrical check) | slew at most 320 ps | pass / pass / **fail**: 11 SE pins of the ECO's new scan flops at 335 to 349 ps at SS (the ECO'd top is SIGNOFF FAIL on this item alone) |
-| hand-off views against sign-off | within 2 ps | within 0.01 ps at every mode and corner, both levels; view check pass (`make handoff`, R18) |
-| cells (estimates 12,500 and 31,000) | estimate | 12,374 / 31,265 synthesized; 14,242 / 37,360 / 37,418 final |
+| ECO of release 1.3: cells added, nets rerouted | at most 260, 330 | 59, 223 (none removed, resized or moved) |
+| max slew and capacitance (sign-off's electrical check) | slew at most 320 ps | pass at every level |
+| hand-off views against sign-off | within 2 ps | within 0.01 ps at every mode and corner, both levels; view check pass (`make handoff` on R18's layouts; not run on R19's, whose ECO'd top has one buffer more) |
+| cells (estimates 12,500 and 31,000) | estimate | 12,374 / 31,265 synthesized; 14,242 / 37,360 / 37,419 final |
 
 ## Build and test
 
@@ -60,25 +60,17 @@ Every target is in the integration notes, section Make targets. The documents ar
 
 ## Status
 
-Release 1.4 (issue 19: slice budgets that bound flat timing) is not finished. R18, one `make signoff`
-from a clean checkout of 917b75f, gives SIGNOFF PASS for `ctx_slice` and `pluvialis_flr`, and flat timing
-passes on every path with no side over its share of any slice budget, in every placement, mode and
-corner, at both tops: the share goal, missed in R13, R16 and R17, is met. The ECO'd top is SIGNOFF FAIL on
-one item: the layout stage of release 1.3 joins its 11 new scan flops to their chain neighbour's scan
-enable net, which reaches their SE pins with 335 to 349 ps of slew at SS (at most 320), and the repair
-stage after it left that alone. Every goal of the ECO passes (58 cells, 218 nets, 181.88 mW). The repair
-stage now buffers such pins (012b678): on R18's layout-stage output it mended all 11 with one buffer, and
-a full `signoff run` of that ECO'd top, by hand, gives SIGNOFF PASS (31 passed; 59 cells, 223 nets,
-181.88 mW), but it has not been built by `make signoff` from a clean checkout. The miss stands in signoff/pending.
-Release 1.3 (R9, R10) stays the last tagged release.
+Release 1.4 (slice budgets that bound flat timing) is signed off: R19, one `make signoff` from a clean
+checkout of 506ec7e, gives SIGNOFF PASS for `ctx_slice`, `pluvialis_flr` and the ECO'd top, flat timing
+passes every path at both tops, and no side overruns its share of a slice budget in any placement, mode
+or corner. The ECO's repair stage now buffers the SE pins of its 11 new scan flops, which missed the
+slew limit in R18. `make handoff` was last run on R18's layouts.
 
 ## Open items and known weaknesses
 
-Each is given in full in the runs record, sections R12 to R18 and Release notes.
+Each is given in full in the runs record, sections R12 to R19 and Release notes.
 
-- The ECO'd top misses sign-off's slew limit on 11 SE pins (above); the mended repair stage has passed a
-  full sign-off only by hand, on R18's layouts.
-- The share goal is met in R18 by +0.1 ps on one group (`u_slice3` `rsp_*` hold at SS), and held by
+- The share goal is met in R18 and R19 by +0.1 ps on one group (`u_slice3` `rsp_*` hold at SS), and held by
   chance: the top's flow read that pin 38 ps kinder than flat timing. The budget copies anchor each
   output's table at an index of 0, but the view's tables count the slice's own output net, whose
   capacitance the view gives as the pin's; so outputs with long nets in the slice read late. A patch
@@ -96,9 +88,9 @@ Each is given in full in the runs record, sections R12 to R18 and Release notes.
   own worst path. It equalled the slice alone's worst path on every pin in R14 and R16; a timed pin
   without a sign-off slack fails the check.
 - The ECO's layout stage of release 1.3 can hang its registers on a leaf in the other of the two status
-  register groups (R13, R16, R18); the repair stage after it rehangs them. When it changes nothing, it
+  register groups (R13, R16, R18, R19); the repair stage after it rehangs them. When it changes nothing, it
   still reroutes a net or two (kept wires that end on their own pins, about 30 minutes; R17: 1 net).
-- Sign-off's count of the ECO's rerouted nets exceeds the stages' (R18: 218 against 202 and 9); the
+- Sign-off's count of the ECO's rerouted nets exceeds the stages' (R19: 223 against 202 and 15); the
   difference was not named net by net.
 - The ECO's lock check has only its files item; the `faults` check has no `[[fault]]` at any level.
 - The top's repair after routing routes every net globally again (GRT-0703); stages that defer port
@@ -111,9 +103,8 @@ Each is given in full in the runs record, sections R12 to R18 and Release notes.
 
 ## Releases
 
-- release 1.4 (not tagged): R18, SIGNOFF PASS for `ctx_slice` and `pluvialis_flr` (both also with `--release`),
-  no share overrun; the ECO'd top is SIGNOFF FAIL on slew at the ECO's 11 SE pins. The runs record,
-  sections R12 to R18 and Release notes.
+- `release-1.4`: R19, SIGNOFF PASS for `ctx_slice` (also with `--release`), `pluvialis_flr` and the ECO'd
+  top, no share overrun. The runs record, sections R12 to R19 and Release notes.
 - `release-1.3` (3924e20): R9's slice and R10's top with `UNDERFLOW_FUNC` at 0x054, SIGNOFF PASS at both
   levels and on the ECO'd top, also with `--release`; R11 rebuilt it from a clean checkout.
 - `release-1.2` (5f89272): R9, SIGNOFF PASS with `scan_en` timed in shift mode.

@@ -1147,8 +1147,9 @@ at FF of -15.0 ps. The stage also joins its new scan flops to the scan enable ne
 neighbour, which on R18's top reached their 11 SE pins with 335 to 349 ps of slew at SS (at most 320).
 The repair works in four steps:
 
-* It hangs each register whose clock pin lies farther from its leaf's driver than a leaf may span
-  (``clock_leaf_span``, 40 um) on the nearest leaf below the same clock gate or port.
+* It hangs each of the ECO's registers whose clock pin lies farther from its leaf's driver than a leaf
+  may span (``clock_leaf_span``, 40 um) on the nearest leaf below the same clock gate or port. Registers
+  of the base top stay on the tree that signed off.
 * It gives the input pins of the ECO's own cells that miss the slew or capacitance limit, net by net, a
   buffer of their own at their centre, so that no cell of the base top changes.
 * It repairs hold with the flow's margin (12 ps), on the nets of the ECO's cells and of those registers

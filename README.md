@@ -60,15 +60,28 @@ Every target is in the integration notes, section Make targets. The documents ar
 
 ## Status
 
-Release 1.4 (slice budgets that bound flat timing) is signed off: R19, one `make signoff` from a clean
-checkout of 506ec7e, gives SIGNOFF PASS for `ctx_slice`, `pluvialis_flr` and the ECO'd top, flat timing
-passes every path at both tops, and no side overruns its share of a slice budget in any placement, mode
-or corner. The ECO's repair stage now buffers the SE pins of its 11 new scan flops, which missed the
-slew limit in R18. `make handoff` was last run on R18's layouts.
+Release 1.4 (slice budgets that bound flat timing) is signed off and tagged `release-1.4`: R19, one
+`make signoff` from a clean checkout of 506ec7e, gives SIGNOFF PASS for `ctx_slice`, `pluvialis_flr` and
+the ECO'd top, flat timing passes every path at both tops, and no side overruns its share of a slice
+budget. The table above is R19's.
+
+Main's top RTL is newer than release 1.4 and is not signed off. 5bdd50a resets the slot function
+registers, keeps a slot in quiesce until the port takes its message, and answers an APB transfer set up
+in the first cycles after `apb_rst_n`; the testbench checks each (aa31e63 to 0ce2c4a). The top built
+from it on R19's slice (R20) fails sign-off on port-register skew alone: 67.7 ps at SS against 58.8, on
+21 of 482 port registers, worst the `ctx_req` pin register `u_router.u_input.arrival_data[143]` (setup
++49.1 ps, hold +12.0 ps, power 181.95 mW). Its ECO'd top, that top's sign-off and flat timing have not
+run. The skew miss stands in signoff/pending.
 
 ## Open items and known weaknesses
 
-Each is given in full in the runs record, sections R12 to R19 and Release notes.
+Each is given in full in the runs record, sections R12 to R20 and Release notes.
+
+- Main's top (R20) misses port-register skew at SS (67.7 ps, at most 58.8) on the `ctx_req` pin
+  registers; its ECO'd top was not built (the repair was ended by the out-of-memory killer), and its power
+  of 181.95 mW already exceeds the ECO'd top's goal of 181.9 before the ECO's cells.
+- The ECO's repair stage rehangs a register on any buffered net of the same root, including one that feeds
+  a clock gate ahead of the leaves; on R20 one register went there and hold read -69.3 ps before repair.
 
 - The share goal is met in R18 and R19 by +0.1 ps on one group (`u_slice3` `rsp_*` hold at SS), and held by
   chance: the top's flow read that pin 38 ps kinder than flat timing. The budget copies anchor each
@@ -96,14 +109,15 @@ Each is given in full in the runs record, sections R12 to R19 and Release notes.
 - The top's repair after routing routes every net globally again (GRT-0703); stages that defer port
   budgets read the constraints twice, to no effect; the tree hook knows the buffers it moves by their
   repair names.
-- Mutants: slice 11, 13 and 90 and top 13, 26 and 96 survive; top 96 is reasoned equivalent, not proved.
+- Mutants: slice 11, 13 and 90 and top 13, 26 and 97 survive (on release 1.4's RTL the last is numbered 96);
+  top 97 is reasoned equivalent, not proved.
 - The four-state check misses an X hidden by an `if` or `case`; scan chain lengths are not derived from
   the RTL; the APB chain has 78 flops against about 2,930, and chain 0 is 11 longer and non-inverting.
 - The slice's assertion guard is repeated in five modules, each with its own flag.
 
 ## Releases
 
-- `release-1.4`: R19, SIGNOFF PASS for `ctx_slice` (also with `--release`), `pluvialis_flr` and the ECO'd
+- `release-1.4` (a2749aa): R19, SIGNOFF PASS for `ctx_slice` (also with `--release`), `pluvialis_flr` and the ECO'd
   top, no share overrun. The runs record, sections R12 to R19 and Release notes.
 - `release-1.3` (3924e20): R9's slice and R10's top with `UNDERFLOW_FUNC` at 0x054, SIGNOFF PASS at both
   levels and on the ECO'd top, also with `--release`; R11 rebuilt it from a clean checkout.

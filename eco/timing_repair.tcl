@@ -96,13 +96,18 @@ foreach name [split [read -nonewline $file] "\n"] {
 }
 close $file
 
-# leaves: clock nets driven by a buffer that clock registers, by root
+# leaves: clock nets driven by a buffer that clock registers, by root. A
+# clock gate is not a register here: the net at its clock pin can be one of
+# the stages that the clock tree stage puts in front of an early gate, which
+# runs three stages and the gate ahead of the gate's leaves (on R20's top a
+# register of the ECO hung from clknet_u_dma.u_out_gate.u_icg_early_2 would
+# have been clocked that much early, hold at FF -69.3 ps).
 set leaves {}
 set far {}
 set span [expr {round($clock_leaf_span * $dbu)}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock]} continue
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [set net [$clock getNet]] eq "NULL"} continue
   set source [driver $net]

@@ -142,6 +142,49 @@ foreach entry $stranded {
   incr count
 }
 
+# Branch buffers that drive leaf buffers alone, the farthest of them more
+# than the branch reach away: the buffer moves to the middle of its loads'
+# bounding box, so that no leaf hangs at the end of a long loaded wire. On
+# R20's placement three such buffers stood 97 to 119 um from their farthest
+# leaves, and the context port's request registers at the north edge, at
+# the ends of such wires, came out of this hook up to 61 ps after the mean
+# at SS (R20's sign-off: 67.7 ps, at most 58.8); with the three moved, 45 ps.
+set centred 0
+foreach net [$block getNets] {
+  if {![dict exists $register_nets $net]} continue
+  set source [driver $net]
+  if {$source eq "" || ![is_buffer $source] || [string match clkbuf_macro_* [$source getName]]} continue
+  set loads [input_loads $net]
+  if {[llength $loads] < 2} continue
+  set leaves_only 1
+  foreach load $loads {
+    set inst [$load getInst]
+    if {![is_buffer $inst] || ![string match clkbuf_leaf_* [$inst getName]]} {
+      set leaves_only 0
+      break
+    }
+  }
+  if {!$leaves_only} continue
+  lassign [[$source findITerm Y] getAvgXY] found x y
+  set far 0
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found load_x load_y
+    set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    lappend xs $load_x
+    lappend ys $load_y
+  }
+  if {$far <= $reach} continue
+  set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $source setLocation $middle_x $middle_y
+  puts [format "%s moved to the middle of its %d leaves, the farthest %.1f um away" \
+    [$source getName] [llength $loads] [expr {double($far) / $dbu}]]
+  incr centred
+}
+puts "branch buffers moved to their leaves: $centred"
+
 # memory clock buffers hung again above their nearest leaf
 foreach target $targets {
   lassign $target iterm x y net best

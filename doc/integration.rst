@@ -619,19 +619,18 @@ outside the chains.
    * - Chains
      - Level
      - Clock
-     - Flops per chain (R10)
+     - Flops per chain (R21)
      - Note
    * - 0
      - top
      - ``clk``
-     - 2,940
-     - non-inverting; the 11 ``UNDERFLOW_FUNC`` registers of the ECO of release 1.3 (release 1.2: 2,929,
-       inverting)
+     - 2,936; 2,947 with the ECO of release 1.3
+     - non-inverting; inverting with the ECO's 11 ``UNDERFLOW_FUNC`` registers
    * - 1 and 2
      - top
      - ``clk``
-     - 2,929
-     - inverting
+     - 2,936
+     - non-inverting
    * - 3
      - top
      - ``apb_clk``
@@ -648,11 +647,14 @@ outside the chains.
      - 1,066
      -
 
-A chain is inverting when its output shows the complement of the bit shifted in. The figures are from the
-scan shift check of the ECO'd netlist of R10, which shifts through every chain and holds each to the length
-above; the slice chains and chains 1 to 3 are the same in R8's netlist. The ECO's registers sit on chain 0
-between ``u_status.pass_cycles_q[1][5]`` and ``u_status.pass_cycles_q[0][5]``, so chain 0 turns
-non-inverting: every scan flop's output is inverted, and the chain now holds an even number of them.
+A chain is inverting when its output shows the complement of the bit shifted in: every scan flop's output
+is inverted, so a chain with an odd number of flops inverts. The figures are from the scan shift check of
+R21's top, which shifts through every chain and holds each to the length above; the slice chains and
+chain 3 are the same in R8's netlist. Each top chain holds 7 flops more than release 1.4's 2,929: the
+quiesce channel carries the slot number (3 bits in its output register and its two skid entries), and
+the sequencer keeps a sent flag per slot and the registered transfer with its slot, 21 flops in all.
+The ECO's registers sit on chain 0 between ``u_status.pass_cycles_q[1][5]`` and
+``u_status.pass_cycles_q[0][5]``.
 
 Shift
 -----

@@ -92,7 +92,7 @@ own-checks: build/ctx_slice/final.odb build/ctx_slice/2_5_pdn.odb build/pluviali
 
 # the same checks on the ECO'd top and its patched RTL; scan chain 0 holds
 # the ECO's 11 registers
-ECO_CHAIN_0 := 2940
+ECO_CHAIN_0 := 2947
 own-checks-eco: build/eco/final.odb build/eco/patched.txt build/ctx_slice/final.odb
 	$(call record,floorplan_pluvialis_flr_eco,env CHECK_LEVEL=pluvialis_flr CHECK_DB=build/eco/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 	$(call record,slvt_share_eco,scripts/slvt_share build/eco/final.v)

@@ -26,7 +26,7 @@ case $level in
   pluvialis_flr)
     chains=20
     expected=(--clock 0:clk --clock 1:clk --clock 2:clk --clock 3:apb_clk)
-    lengths=(0:2929 1:2929 2:2929 3:78)
+    lengths=(0:2936 1:2936 2:2936 3:78)
     for slice in 0 1 2 3; do
       expected+=(--through u_slice$slice:$((4 + 4 * slice)))
       for index in 0 1 2 3; do

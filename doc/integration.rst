@@ -209,9 +209,10 @@ register of the top's own, the one nearest the mean clock arrival of the top's r
 registers left out. Sign-off of the top and flat timing of both levels use the same reference. Ports on
 ``apb_clk`` count from the APB-side register nearest the mean of that clock's registers. The clock
 insertion delay inside the block then cancels against an external clock of the same latency (see Clocks).
-The slacks in the table below are those of release 1.4's ECO'd top (R19), whose flat timing meets every
-share (below; the runs record, section R19). Release 1.3's (R10) are in the tables of the commit tagged
-``release-1.3``.
+The slacks in the table below are those of main's ECO'd top (R21), built from the mended top RTL, whose
+flat timing passes every path but overruns two shares (below; the runs record, section R21). Release
+1.4's (R19), which met every share, are in the tables of the commit tagged ``release-1.4``, and release
+1.3's (R10) in those of ``release-1.3``.
 
 .. include:: generated/port_budgets.rst
 
@@ -293,9 +294,11 @@ balance point, which the budgets of ``rsp_*``, ``crd_*`` and the inputs count on
 carry the top's route to its own scan ports, which keep half of the period outside. Flat timing of both
 final netlists, with each level's extracted parasitics and the slice's in every placement, reports for
 every pin the slice's side (its own sign-off's slack against the budget) and the top's side (the rest of
-the flat slack), and fails where either is negative. The table below gives both and the flat slacks, from R19's
-slice and ECO'd top, in which no side overruns its share; the thinnest is the top side of ``rsp_*`` hold
-at ``u_slice3`` at SS, +0.1 ps. R17 and R16 each overran one share (the plan, section Port budgets). An
+the flat slack), and fails where either is negative. The table below gives both and the flat slacks, from R21's
+slice and ECO'd top, in which the top's side of ``rsp_*`` hold at SS overruns its share at ``u_slice0``
+(by 13.3 ps) and ``u_slice1`` (by 8.8 ps), in both modes; no path fails. Release 1.4's top (R19) met every
+share, the thinnest by +0.1 ps at ``u_slice3``; R17 and R16 each overran one (the plan, section Port
+budgets). An
 integrator's top that times the slice by its hand-off views alone would not see such an overrun, since the
 views carry the slice's own timing and not its budget. Those views give each output the slice's late
 arrival, so a hold check at the top against them reads each slice output 6 to 14 ps (FF) and 12 to 22 ps

@@ -1079,7 +1079,9 @@ table of targets, and the runs are recorded in runs/.
 
 Release 1.4 (section Port budgets) is signed off. R19 rebuilt both levels and the ECO from a clean
 checkout: the slice, the top and the ECO'd top give SIGNOFF PASS, flat timing passes on every path, no
-side overruns its share of any slice budget, and the own checks pass.
+side overruns its share of any slice budget, and the own checks pass. Main's top, built from the mended
+top RTL (R21), gives SIGNOFF PASS with its ECO, and flat timing passes every path, but the top's side of
+``u_slice0`` and ``u_slice1`` ``rsp_*`` hold overruns its share at SS.
 
 RTL freeze
 ----------

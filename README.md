@@ -16,8 +16,8 @@ All figures are from R21: `make signoff SIGNOFF_FLAGS=--record` from a clean che
 `signoff run` on the final layouts (extracted, propagated clocks; memories derated 10% from their typical
 views) or by the project's own checks. The slice's inputs are R19's, and it was built again in R21 with
 R19's figures; the top and the ECO'd top are built from the mended top RTL. The top's verdict is from
-`signoff run` at 401fc82 on R21's layout (the pending row removed), and the scan rows from the scan
-shift check at 401fc82; the hand-off row is from `make handoff` on R18's layouts. Slice / top / ECO'd top
+`signoff run` at 401fc82 on R21's layout (the pending row removed); the hand-off row is from `make
+handoff` on R18's layouts. Slice / top / ECO'd top
 where three figures stand. Corners, paths and the runs before are in the runs record, sections R19 to R21.
 
 | Target | Limit or goal | Measured (R21, 5249fd6) |

@@ -595,8 +595,9 @@ Resets
      - 4 ``apb_clk`` cycles, with ``apb_clk`` running
      - Through one two-stage synchronizer on ``apb_clk``.
 
-Both resets are asserted asynchronously. Every register other than the synchronizers has a synchronous
-reset, because no ASAP7 scan flop has an asynchronous one. The input readies fall at once on ``rst_n`` and
+Both resets are asserted asynchronously. Control registers have a synchronous reset, because no ASAP7
+scan flop has an asynchronous one; pin registers, data registers and the APB side's synchronizers of the
+core status have none. The input readies fall at once on ``rst_n`` and
 rise again after the 128-cycle walk that zeroes the in-flight counters (the Pluvialis-FLR Interface
 Specification, section Clocks and resets, gives the cycle). The two resets may overlap in any way.
 

@@ -42,8 +42,9 @@ Levels, clocks and modes
        value, which must equal the top's.
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Each is asserted asynchronously and
-released through a two-stage reset synchronizer that ``test_mode`` bypasses. Every other register has a
-synchronous reset, because no ASAP7 scan flop has an asynchronous one. The top sends the synchronized
+released through a two-stage reset synchronizer that ``test_mode`` bypasses. Control registers have a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one; pin registers, data registers and
+the APB side's synchronizers of the core status have none. The top sends the synchronized
 core reset to the slices through two pipeline registers, and each slice registers it again at its pin.
 
 

@@ -792,10 +792,10 @@ capacitance, not at 0. The copies were anchored at 0, which left outputs with lo
 late by the table's rise over that capacitance (29.9 ps after the derate on ``rsp_data[123]``, whose port
 buffer sits far from its pin), and the flow's reading of their hold kinder than the share check. The
 "-41 to +20 ps" above is the same misreading: read at the pin's capacitance, each output's view equals the
-slice's own late arrival within 0.0003 ps at SS and FF. A patch that anchors each table at the pin's
-capacitance (runs/budget_copy_index.patch) brings the flow's reading of the R17 trial's top, whose layout
-R18's is, within +20.1 ps of the share check's top side on every ``rsp_*`` pin at SS hold (from +38.3) and
-+9.4 ps at FF (from +19.6); it changes the top and has not been built, so it is not applied.
+slice's own late arrival within 0.0003 ps at SS and FF. The budget copies now anchor each table at the pin's
+capacitance; timed so on the R17 trial's top, whose layout R18's is, the flow's reading comes within
++20.1 ps of the share check's top side on every ``rsp_*`` pin at SS hold (from +38.3) and +9.4 ps at FF
+(from +19.6).
 
 Scan
 ====

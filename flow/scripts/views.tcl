@@ -112,6 +112,20 @@ proc port_margin {port side} {
   return [expr {max(0.0, $slack)}]
 }
 
+# a table's value at load x, linear between its points and beyond its ends
+proc table_at {index values x} {
+  set last [expr {[llength $index] - 2}]
+  set i 0
+  while {$i < $last && $x > [lindex $index [expr {$i + 1}]]} {
+    incr i
+  }
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr {$i + 1}]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr {$i + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
 proc shift_values {line offset} {
   regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail
   set shifted [lmap number [split $numbers ,] {format %.5f [expr {[string trim $number] + $offset}]}]
@@ -134,6 +148,10 @@ foreach output_side {max min} {
       set direction ""
       set check ""
     } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+      set pin_cap 0.0
+    } elseif {[regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> pin_cap]} {
+    } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> index_text]} {
+      set index [lmap number [split $index_text ,] {string trim $number}]
     } elseif {[regexp {^\s*timing_type : (\w+);} $line -> check]} {
     } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
     } elseif {$pin ne "" && [regexp {^\s*values\("} $line]} {
@@ -149,8 +167,11 @@ foreach output_side {max min} {
         }
         set arrival [dict get $output_arrival $pin $transition $output_side]
         regexp {values\("([^"]*)"} $line -> numbers
-        lassign [split $numbers ,] first second
-        set no_load [expr {2.0 * $first - $second}]
+        # The table counts the whole net that the output's driver sees, and the
+        # pin's capacitance is the slice's own part of it: with no load on the
+        # port, the arc is the table's value at that capacitance, not at 0.
+        set table_values [lmap number [split $numbers ,] {string trim $number}]
+        set no_load [table_at $index $table_values $pin_cap]
         if {$output_side eq "max"} {
           set target [expr {($arrival + [port_margin $pin max]) / $derate(late)}]
         } else {

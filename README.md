@@ -84,11 +84,11 @@ Each is given in full in the runs record, sections R12 to R21 and Release notes.
 - Main's top misses release 1.4's share goal (R21): at SS, in both modes, the top's side of `u_slice0`
   `rsp_*` hold overruns its share by 13.3 ps and that of `u_slice1` by 8.8 ps; no path fails flat timing.
   R18 and R19 met the goal by +0.1 ps on `u_slice3`, by chance: the top's flow reads these pins kinder
-  than flat timing (38 ps on the R17 trial's top). The budget copies anchor each output's table at an
+  than flat timing (38 ps on the R17 trial's top). The budget copies anchored each output's table at an
   index of 0, but the view's tables count the slice's own output net, whose capacitance the view gives as
-  the pin's; so outputs with long nets in the slice read late. A patch (runs/budget_copy_index.patch, not
-  applied) brings the worst difference on the R17 trial's top from +38.3 to +20.1 ps at SS; it changes the
-  top and has not been built.
+  the pin's; so outputs with long nets in the slice read late. The copies now anchor each table at the
+  pin's capacitance, which on the R17 trial's top brings the worst difference from +38.3 to +20.1 ps at
+  SS; R21's top was laid out before that change.
 - The tree hook judges its moves on placement parasitics and on arrivals taken before them: on R21's
   placement it read the latest port register at +45.0 ps where sign-off read +41.6, but single early port
   registers at -65.9 ps (`u_sequencer.u_request.pin_ready`) that sign-off read within 41.6 ps. Variants

@@ -50,6 +50,65 @@ if {$stage eq "final"} {
   close $file
   puts "clock tree path of the view: $mean, the mean register arrival"
 }
+# The view's input checks are scalar, taken at an ideal slew, and the view
+# gave its inputs no slew limit, so the top's repair left slews of up to
+# 460 ps at SS on the slices' input pins (R22), where the net goes on inside
+# the slice to cells whose limit is 320 ps. The slice's first cells were then
+# slower than the view says: on R22, u_slice1 scan_in[0] (352 ps at the pin)
+# reached its register 92 ps later in flat timing than the top's flow read.
+# Each input pin but the clock now carries the corner's default slew limit of
+# the cell libraries, which the top's repair holds like any cell input's.
+proc library_slew_limit {corner} {
+  set limits {}
+  foreach file $::env([string toupper $corner]_LIBS) {
+    set chan [open $file rb]
+    if {[string match *.gz $file]} {
+      zlib push gunzip $chan
+    }
+    set head [read $chan 20000]
+    close $chan
+    if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $head -> limit]} {
+      error "$file: no default_max_transition"
+    }
+    lappend limits $limit
+  }
+  return [tcl::mathfunc::min {*}$limits]
+}
+set slew_limit [library_slew_limit $corner]
+set file [open $view]
+set text [read $file]
+close $file
+set limited 0
+set lines {}
+set in_input 0
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("[^"]+"\) \{} $line]} {
+    set in_input 0
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent]} {
+    set in_input 1
+    set pending_limit "${indent}max_transition : $slew_limit;"
+    lappend lines $line
+    continue
+  } elseif {$in_input && [regexp {^\s*clock : true;} $line]} {
+    set in_input 0
+  } elseif {$in_input && [regexp {^\s*capacitance : } $line]} {
+    lappend lines $line $pending_limit
+    incr limited
+    set in_input 0
+    continue
+  }
+  lappend lines $line
+}
+set inputs [llength [regexp -all -inline {direction : input;} $text]]
+set clocks [llength [regexp -all -inline {clock : true;} $text]]
+if {$limited != $inputs - $clocks} {
+  error "$view: a slew limit on $limited of [expr {$inputs - $clocks}] data inputs"
+}
+set file [open $view w]
+puts -nonewline $file [join $lines \n]
+close $file
+puts "slew limit of the view's inputs: $slew_limit ps on $limited pins"
+
 # The top's flow times the slice by budget copies of the view, in which each
 # port gives up its slack against its budget at this corner: input checks
 # grow by it in both copies. An output's clock to output arc serves both the

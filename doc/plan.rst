@@ -795,7 +795,16 @@ buffer sits far from its pin), and the flow's reading of their hold kinder than 
 slice's own late arrival within 0.0003 ps at SS and FF. The budget copies now anchor each table at the pin's
 capacitance; timed so on the R17 trial's top, whose layout R18's is, the flow's reading comes within
 +20.1 ps of the share check's top side on every ``rsp_*`` pin at SS hold (from +38.3) and +9.4 ps at FF
-(from +19.6).
+(from +19.6). Built so, R22's top met its side of every ``rsp_*`` hold share (thinnest
++5.8 ps at SS, ``u_slice1``), which R21's overran by up to 13.3 ps.
+
+The view's input checks are scalar, taken at an ideal slew at the pin, so a slow slew from the top makes
+the slice's first cells later than the view says, and the top's flow reads setup at such a pin kinder
+than flat timing does. R22's top left slews of up to 460 ps at SS on slice input pins, where the net goes
+on inside the slice to cells whose limit is 320 ps; ``u_slice1`` ``scan_in[0]``, at 352 ps, reached its
+register 92 ps later in flat timing than the flow read, and overran the top's share of its setup by
+24.7 ps. The views therefore give each data input the cell libraries' slew limit of the corner (320 ps),
+which the top's repair holds like any cell input's (d90f9e5).
 
 Scan
 ====
@@ -1081,8 +1090,8 @@ table of targets, and the runs are recorded in runs/.
 Release 1.4 (section Port budgets) is signed off. R19 rebuilt both levels and the ECO from a clean
 checkout: the slice, the top and the ECO'd top give SIGNOFF PASS, flat timing passes on every path, no
 side overruns its share of any slice budget, and the own checks pass. Main's top, built from the mended
-top RTL (R21), gives SIGNOFF PASS with its ECO, and flat timing passes every path, but the top's side of
-``u_slice0`` and ``u_slice1`` ``rsp_*`` hold overruns its share at SS.
+top RTL (R22), gives SIGNOFF PASS with its ECO, and flat timing passes every path, but the top's side of
+``u_slice1`` ``scan_in*`` setup overruns its share at SS by 24.7 ps.
 
 RTL freeze
 ----------

@@ -76,7 +76,8 @@ overruns its share of the slice budget by 24.7 ps. R21's overruns of `rsp_*` hol
 met in R22, whose budget copies anchor each output's table at the pin's capacitance (ce80eeb). The
 port-register skew that failed R20 (67.7 ps at SS) is 43.9 ps in R22 (R21: 41.6). d90f9e5 gives the slice
 views' data inputs a slew limit against the cause of the `scan_in*` overrun; it has been tried to global
-route, not built to sign-off. `signoff/pending` is empty.
+route, not built to sign-off. Main is not signed off, because `make signoff` fails flat timing's share
+check at SS at both tops; `signoff/pending` has a row for each of the four failing parts.
 
 ## Open items and known weaknesses
 

@@ -209,8 +209,8 @@ register of the top's own, the one nearest the mean clock arrival of the top's r
 registers left out. Sign-off of the top and flat timing of both levels use the same reference. Ports on
 ``apb_clk`` count from the APB-side register nearest the mean of that clock's registers. The clock
 insertion delay inside the block then cancels against an external clock of the same latency (see Clocks).
-The slacks in the table below are those of main's ECO'd top (R22), built from the mended top RTL, whose
-flat timing passes every path but overruns one share (below; the runs record, section R22). Release
+The slacks in the table below are those of main's ECO'd top (R23), built from the mended top RTL, whose
+flat timing passes every path and meets every share (below; the runs record, section R23). Release
 1.4's (R19), which met every share, are in the tables of the commit tagged ``release-1.4``, and release
 1.3's (R10) in those of ``release-1.3``.
 
@@ -294,12 +294,11 @@ balance point, which the budgets of ``rsp_*``, ``crd_*`` and the inputs count on
 carry the top's route to its own scan ports, which keep half of the period outside. Flat timing of both
 final netlists, with each level's extracted parasitics and the slice's in every placement, reports for
 every pin the slice's side (its own sign-off's slack against the budget) and the top's side (the rest of
-the flat slack), and fails where either is negative. The table below gives both and the flat slacks, from R22's
-slice and ECO'd top, in which the top's side of ``u_slice1`` ``scan_in*`` setup at SS overruns its share
-by 24.7 ps (``scan_in[0]``), in both modes; no path fails. R21's top overran its side of ``rsp_*`` hold at
-``u_slice0`` and ``u_slice1``, which R22 meets (thinnest +5.8 ps). Release 1.4's top (R19) met every
-share, the thinnest by +0.1 ps at ``u_slice3``; R17 and R16 each overran one (the plan, section Port
-budgets). An
+the flat slack), and fails where either is negative. The table below gives both and the flat slacks, from R23's
+slice and ECO'd top, in which no side overruns its share: the thinnest top side is +6.1 ps at FF
+(``u_slice2`` ``req_*`` hold) and +12.8 ps at SS (``u_slice3`` ``rsp_*`` hold). Release 1.4's top (R19) met
+every share, the thinnest by +0.1 ps at ``u_slice3``; R17, R16, R21 and R22 each overran one or two (the
+plan, section Port budgets; the runs record). An
 integrator's top that times the slice by its hand-off views alone would not see such an overrun, since the
 views carry the slice's own timing and not its budget. Those views give each output the slice's late
 arrival, so a hold check at the top against them reads each slice output 6 to 14 ps (FF) and 12 to 22 ps

@@ -804,7 +804,8 @@ than flat timing does. R22's top left slews of up to 460 ps at SS on slice input
 on inside the slice to cells whose limit is 320 ps; ``u_slice1`` ``scan_in[0]``, at 352 ps, reached its
 register 92 ps later in flat timing than the flow read, and overran the top's share of its setup by
 24.7 ps. The views therefore give each data input the cell libraries' slew limit of the corner (320 ps),
-which the top's repair holds like any cell input's (d90f9e5).
+which the top's repair holds like any cell input's (d90f9e5). Built so, R23's top holds every slice input
+pin under 224 ps at SS, and its side of ``u_slice1`` ``scan_in*`` setup has +54.2 ps.
 
 Scan
 ====
@@ -1089,9 +1090,10 @@ table of targets, and the runs are recorded in runs/.
 
 Release 1.4 (section Port budgets) is signed off. R19 rebuilt both levels and the ECO from a clean
 checkout: the slice, the top and the ECO'd top give SIGNOFF PASS, flat timing passes on every path, no
-side overruns its share of any slice budget, and the own checks pass. Main's top, built from the mended
-top RTL (R22), gives SIGNOFF PASS with its ECO, and flat timing passes every path, but the top's side of
-``u_slice1`` ``scan_in*`` setup overruns its share at SS by 24.7 ps.
+side overruns its share of any slice budget, and the own checks pass. Main, with the mended top RTL, is signed
+off too: R23 rebuilt the top and the ECO from a clean checkout of d90f9e5, the slice, the top and the
+ECO'd top give SIGNOFF PASS, flat timing passes on every path, no side overruns its share, and the own
+checks pass.
 
 RTL freeze
 ----------

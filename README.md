@@ -6,43 +6,43 @@ context accesses go on at one per cycle. The top level `pluvialis_flr` holds the
 counters, context router and APB registers with five SRAMs; the partition `ctx_slice` holds the contexts
 of 512 functions in six SRAMs and is placed four times (R0, MY, MX, R180).
 
-![Routed top of main, run R22](runs/pluvialis_flr_r22_routed.png)
+![Routed top of main, run R23](runs/pluvialis_flr_r23_routed.png)
 
-The routed top of main (R22), built from the mended top RTL.
+The routed top of main (R23), built from the mended top RTL.
 
 ## Targets and measured results
 
-All figures are from R22: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ce80eeb, read by
+All figures are from R23: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of d90f9e5, read by
 `signoff run` on the final layouts (extracted, propagated clocks; memories derated 10% from their typical
 views) or by the project's own checks. The slice's inputs are R19's, and its layout (built again in R21)
 has R19's figures; the top and the ECO'd top are built from the mended top RTL. The hand-off row is from
-`make handoff` on R18's layouts. Slice / top / ECO'd top where three figures stand. Corners, paths and
-the runs before are in the runs record, sections R19 to R22. d90f9e5, which gives the slice views' inputs
-a slew limit, came after R22 and is not in its layouts.
+`make handoff` run after R23 in its checkout, on R23's layouts.
+Slice / top / ECO'd top where three figures stand. Corners, paths and the runs before are in the runs
+record, sections R19 to R23.
 
-| Target | Limit or goal | Measured (R22, ce80eeb) |
+| Target | Limit or goal | Measured (R23, d90f9e5) |
 |---|---|---|
-| setup, func, SS with OCV | slack >= 0 at 1.176 ns | +18.3 / +12.8 / +12.8 ps |
-| hold, func and shift, FF | slack >= 0 | +12.5 / +6.9 / +6.9 ps |
-| setup, shift, SS (`scan_en` timed) | slack >= 0 | +1,175.4 / +288.6 / +261.2 ps |
-| flat timing, four placements, func and shift, SS, TT, FF | no path fails | none fails at the top (worst setup +3.8 ps, hold +22.3 ps at SS, func; hold +6.9 ps at FF); ECO'd top: none fails (worst setup +3.8 ps at SS, hold +6.9 ps at FF) |
-| no side overruns its share of a slice budget (release 1.4) | none | **missed**: the top's side of `u_slice1` `scan_in*` setup at SS overruns by 24.7 ps, in both modes, at the top and the ECO'd top; every `rsp_*` hold share is met (thinnest +5.8 ps; R21 overran two by 13.3 and 8.8 ps); release 1.4 (R19): met, thinnest +0.1 ps |
-| port-register skew, func, SS | at most 58.8 ps | 33.3 / 43.9 / 43.9 ps (R20: 67.7 at the top) |
-| register clock pin slew, TT | at most 60 ps | 39.6 / 57.9 / 57.8 ps |
+| setup, func, SS with OCV | slack >= 0 at 1.176 ns | +18.3 / +64.5 / +64.5 ps |
+| hold, func and shift, FF | slack >= 0 | +12.5 / +12.1 / +11.8 ps |
+| setup, shift, SS (`scan_en` timed) | slack >= 0 | +1,175.4 / +319.3 / +275.8 ps |
+| flat timing, four placements, func and shift, SS, TT, FF | no path fails | none fails at the top (worst setup +69.3 ps, hold +31.5 ps at SS, func; hold +12.1 ps at FF); ECO'd top: none fails (worst setup +64.5 ps at SS, hold +11.8 ps at FF) |
+| no side overruns its share of a slice budget (release 1.4) | none | none at either top, in any placement, mode or corner; thinnest top side +6.1 ps at FF (`u_slice2` `req_*` hold), +12.8 ps at SS (`u_slice3` `rsp_*` hold); `u_slice1` `scan_in*` setup at SS +54.2 / +49.5 ps (R22: -24.7) |
+| port-register skew, func, SS | at most 58.8 ps | 33.3 / 38.1 / 38.2 ps |
+| register clock pin slew, TT | at most 60 ps | 39.6 / 38.2 / 38.2 ps |
 | slice utilization at placement | 53% within one point | 52.9% (final fill 62.8%) |
 | die area (goals), outline | 14,600 / 100,000 um2; top about 4:3 | 14,155.4 / 98,957.4 um2; top 362.88 x 272.70 um (1.331) |
 | plain channel between slice rows | at most 12 um | 10.82 um |
-| SLVT share | at most 25% a level | 12.4% / 4.6% / 4.6% |
+| SLVT share | at most 25% a level | 12.4% / 4.7% / 4.7% |
 | static IR drop | slice 1%, top 2% | 0.39% / 1.25% / 1.25% |
-| power, workload at 850 MHz | estimate; ECO'd top at most 181.9 mW (release 1.4) | 35.5 / 181.77 / 181.77 mW |
+| power, workload at 850 MHz | estimate; ECO'd top at most 181.9 mW (release 1.4) | 35.5 / 181.77 / 181.78 mW |
 | DRC, LVS | clean | 0 violations, LVS pass at every level |
 | gate-level bench: idle read latency, live accesses, worst scrub pass | at most 9 cycles, at least 990 per 1,000, at most 1,024 | 8, 1,000, 1,024 at every level |
 | slice hold buffers on port inputs (release 1.4) | at most 324 (R9: 649) | 251 of 925 |
 | slice cell area (release 1.4) | at most 2,796.55 um2 | 2,739.33 um2 |
-| ECO of release 1.3: cells added, nets rerouted | at most 260, 330 | 58, 212 (none removed, resized or moved) |
+| ECO of release 1.3: cells added, nets rerouted | at most 260, 330 | 58, 216 (none removed, resized or moved) |
 | max slew and capacitance (sign-off's electrical check) | slew at most 320 ps | pass at every level |
-| hand-off views against sign-off | within 2 ps | within 0.01 ps at every mode and corner, both levels; view check pass (`make handoff` on R18's layouts, release 1.4; not run on R21's or R22's) |
-| cells (estimates 12,500 and 31,000) | estimate | 12,374 / 31,929 synthesized; 14,242 / 36,984 / 37,042 final |
+| hand-off views against sign-off | within 2 ps | within 0.01 ps at every mode and corner, the slice and the ECO'd top; view check pass (`make handoff` on R23's layouts) |
+| cells (estimates 12,500 and 31,000) | estimate | 12,374 / 31,929 synthesized; 14,242 / 37,072 / 37,130 final |
 
 ## Build and test
 
@@ -69,41 +69,34 @@ budget (runs record, section R19).
 
 Main's top RTL is newer than release 1.4: 5bdd50a resets the slot function registers, keeps a slot in
 quiesce until the port takes its message, and answers an APB transfer set up in the first cycles after
-`apb_rst_n`; the testbench checks each (aa31e63 to 0ce2c4a). Main's layouts (R22, the table above) give
-SIGNOFF PASS for `ctx_slice`, `pluvialis_flr` and the ECO'd top, and flat timing passes every path. One
-goal of release 1.4 is missed on main's top: at SS the top's side of `u_slice1` `scan_in*` setup
-overruns its share of the slice budget by 24.7 ps. R21's overruns of `rsp_*` hold (-13.3 and -8.8 ps) are
-met in R22, whose budget copies anchor each output's table at the pin's capacitance (ce80eeb). The
-port-register skew that failed R20 (67.7 ps at SS) is 43.9 ps in R22 (R21: 41.6). d90f9e5 gives the slice
-views' data inputs a slew limit against the cause of the `scan_in*` overrun; it has been tried to global
-route, not built to sign-off. Main is not signed off, because `make signoff` fails flat timing's share
-check at SS at both tops; `signoff/pending` has a row for each of the four failing parts.
+`apb_rst_n`; the testbench checks each (aa31e63 to 0ce2c4a). Main is signed off: R23, one `make signoff`
+from a clean checkout of d90f9e5, gives SIGNOFF PASS for `ctx_slice`, `pluvialis_flr` and the ECO'd top,
+flat timing passes every path at both tops, no side overruns its share of a slice budget in any
+placement, mode or corner, and the project's own checks pass (runs record, section R23). The commits
+after d90f9e5 change records and documents only. `signoff/pending` is empty.
 
 ## Open items and known weaknesses
 
-Each is given in full in the runs record, sections R12 to R22 and Release notes.
+Each is given in full in the runs record, sections R12 to R23 and Release notes.
 
-- Main's top misses release 1.4's share goal (R22): at SS, in both modes, the top's side of `u_slice1`
-  `scan_in*` setup overruns its share by 24.7 ps (`scan_in[0]`); no path fails flat timing (+3.8 ps). The
-  views' input checks are scalars taken at an ideal slew, and the views gave their inputs no slew limit,
-  so R22's top left up to 460 ps at SS on slice pins (352 ps on that pin), and the slice's first cells ran
-  later than the view says: the top's flow read the path at +67.2 ps. d90f9e5 gives each data input the
-  libraries' 320 ps limit; a trial to global route cut the pins over 224 ps from 241 to 4 (the held
-  `test_mode` pins), but it has not been built to sign-off. The input checks stay scalars at an ideal
-  slew, so a pin at the limit can still read kinder than flat timing.
-- R21's `rsp_*` hold overruns came from the budget copies anchoring each output's table at an index of 0;
-  anchored at the pin's capacitance (ce80eeb), R22 meets them, but the flow still read R22's thinnest
-  `rsp_*` group (`u_slice1`, +5.8 ps in the share check) at +17.0 ps.
+- The views' input checks are scalars taken at an ideal slew at the pin. Since d90f9e5 each data input
+  of the views carries the libraries' 320 ps slew limit, and R23's top holds every slice input pin under
+  224 ps at SS (R22: 306 pins over 224 ps, the overrun of `u_slice1` `scan_in*` setup by 24.7 ps); yet
+  the top's flow still reads `u_slice1` `scan_in[3]` setup at +107.1 ps where flat timing gives +78.3 ps.
+  The hand-off views (`make handoff`) give their inputs no slew limit.
+- The budget copies anchor each output's table at the pin's capacitance (ce80eeb). On R23's final
+  database the top's flow reads the `rsp_*` hold groups at SS within 3.2 ps of the share check (`u_slice1`:
+  +19.5 ps against +16.3; R22: +17.0 against +5.8), but kinder, not exact.
 - The tree hook judges its moves on placement parasitics and on arrivals taken before them: on R21's
   placement it read the latest port register at +45.0 ps where sign-off read +41.6, but single early port
   registers at -65.9 ps (`u_sequencer.u_request.pin_ready`) that sign-off read within 41.6 ps. Variants
   that timed each move afresh or counted later delay stages made the skew worse (runs record, section R21).
-- The ECO's repair stage now passes over clock gates when it looks for leaves (5249fd6); R21 and R22
-  rehung the 11 ECO registers on ordinary leaves. `make handoff` and the `--release` runs were not run on
-  R21's or R22's layouts.
-- R22's top has setup +12.8 ps at SS on `dma_evt_ready`, whose west reset synchronizer the tree clocks
-  45 ps later than in R21 (+54.4 ps there), hold +6.9 ps at FF (R21: +11.0) and clock pin slew 57.9 ps at
-  TT against the limit of 60.
+- The ECO's repair stage now passes over clock gates when it looks for leaves (5249fd6); R21 to R23
+  rehung the 11 ECO registers on ordinary leaves. The `--release` runs were not run on R20 to R23.
+- From R22 to R23, with the same tree hook and constraints, the top's clock pin slew at TT fell from
+  57.9 to 38.2 ps (limit 60) and its setup at SS rose from +12.8 to +64.5 ps; the cause was not analysed,
+  so these margins are not known to hold in another build of the top. Hold at FF is +11.8 ps on the ECO'd
+  top, and the thinnest share +6.1 ps at FF (`u_slice2` `req_*` hold).
 - The slice's views give each output the slice's late arrival, so a hold check against them (sign-off of
   the top, the hand-off) is 12 to 22 ps (SS) and 6 to 14 ps (FF) kinder than the slice's own early
   arrival; flat timing times the slice's netlist and is the judge. (The earlier "-41 to +20 ps" difference
@@ -111,8 +104,8 @@ Each is given in full in the runs record, sections R12 to R22 and Release notes.
 - The paired budget copies cost release 1.4's top (R19): 3,912 hold buffers (R17: 3,040), 1,140 of them
   between registers (R17: 703, for a reason not found), setup at SS +11.4 ps (R17: +25.6), power 181.88 mW
   against the ECO'd top's goal of 181.9, and clock pin slew 56.2 ps at TT (R17: 42.4; limit 60). Main's
-  top (R22) has 2,922 hold buffers, setup +12.8 ps, 181.77 mW and 57.9 ps; the ECO'd top's power leaves
-  0.13 mW to its goal.
+  top (R23) has 2,763 hold buffers, setup +64.5 ps, 181.77 mW and 38.2 ps; the ECO'd top's power
+  (181.78 mW) leaves 0.12 mW to its goal.
 - The share check takes an input's slice side from the slice's sign-off, which gives the worst path of
   each endpoint: an input whose endpoints all have a worse path from elsewhere would read kinder than its
   own worst path. It equalled the slice alone's worst path on every pin in R14 and R16; a timed pin

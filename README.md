@@ -72,8 +72,9 @@ quiesce until the port takes its message, and answers an APB transfer set up in 
 `apb_rst_n`; the testbench checks each (aa31e63 to 0ce2c4a). Main is signed off: R23, one `make signoff`
 from a clean checkout of d90f9e5, gives SIGNOFF PASS for `ctx_slice`, `pluvialis_flr` and the ECO'd top,
 flat timing passes every path at both tops, no side overruns its share of a slice budget in any
-placement, mode or corner, and the project's own checks pass (runs record, section R23). The commits
-after d90f9e5 change records and documents only. `signoff/pending` is empty.
+placement, mode or corner, and the project's own checks pass (runs record, section R23). With
+`--release` on R23's layouts, the slice (29 passed), the top (30) and the ECO'd top (31) give SIGNOFF
+PASS. The commits after d90f9e5 change records and documents only. `signoff/pending` is empty.
 
 ## Open items and known weaknesses
 
@@ -92,7 +93,7 @@ Each is given in full in the runs record, sections R12 to R23 and Release notes.
   registers at -65.9 ps (`u_sequencer.u_request.pin_ready`) that sign-off read within 41.6 ps. Variants
   that timed each move afresh or counted later delay stages made the skew worse (runs record, section R21).
 - The ECO's repair stage now passes over clock gates when it looks for leaves (5249fd6); R21 to R23
-  rehung the 11 ECO registers on ordinary leaves. The `--release` runs were not run on R20 to R23.
+  rehung the 11 ECO registers on ordinary leaves.
 - From R22 to R23, with the same tree hook and constraints, the top's clock pin slew at TT fell from
   57.9 to 38.2 ps (limit 60) and its setup at SS rose from +12.8 to +64.5 ps; the cause was not analysed,
   so these margins are not known to hold in another build of the top. Hold at FF is +11.8 ps on the ECO'd
